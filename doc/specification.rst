@@ -1,0 +1,461 @@
+Ondioline-RGE specification
+===========================
+
+Ondioline-RGE is the shower-versus-track discriminator of a liquid-argon TPC
+trigger ASIC. It takes the hits of 128 collection-wire channels from the hit
+finder, keeps the last 128 sample ticks in a channel-time ring, grows
+connected regions of charge from seed hits, and sends one 96-bit record for
+each region that says whether it looks like a shower or a track. It is one
+flat block, ``ondioline_rge``, in sky130 with the high-density cells and ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, closed at 80 MHz at the
+long-life grade. The ports, registers and record are given in "Ports and
+registers" (doc/interface.rst is that page).
+
+Data flow
+---------
+
+Hits arrive on the west edge, sorted by tick and channel. The ingest packs four
+channels into a 32-bit word and writes every word of the open tick into the
+ring. Every hit above ``SEED_THR`` enters the seed list. A seed is taken once
+the ingest has closed tick ``seed + AHEAD``. Its region is grown breadth-first:
+the lanes pop cells from the frontier queue, read each cell's 3x3 neighborhood
+from three ring banks, push the neighbors above ``GROW_THR`` and zero them in
+the ring so that no later request takes them again. When the queue and the
+pipeline are empty, the region's sums pass to the classifier, which sends the
+record on the east edge.
+
+One region grows at a time, and every choice inside the growth engine follows
+the age of the request. Each record is therefore a function of the hit stream
+and the configuration alone, and the reference model (model/) computes it
+without modelling cycles.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``hit_ingest``
+     - Two-entry skid buffer behind a registered ``hit_ready``, word assembly,
+       ring writes, tick counter, seed output
+   * - ``ring_bank`` (x8)
+     - SRAM wrapper, four byte comparators and the flag and charge register on
+       the read port, pending-mark table, port-0 write multiplexer
+   * - ``frontier_queue``
+     - Two SRAMs holding the frontier (1536 entries) and the seed list (512
+       entries), the push FIFO and the 8-entry seed buffer
+   * - ``seed_control``
+     - Seed ageing and release, seed checks, region start and close
+   * - ``growth_request``
+     - Word-column requests, window masks, bank arbiter in age order,
+       generation fence
+   * - ``growth_lane`` (x ``LANES``)
+     - Crossbar input, duplicate masks, candidates, branch test, moment slice
+   * - ``push_compact``
+     - Candidates in age order into at most four queue writes a cycle, bypass
+       to the request stage, generation widths
+   * - ``region_classifier``
+     - Two-region input buffer, sums of the lane slices, sequential spread
+       test, record register
+   * - ``apb_registers``
+     - APB3 slave, configuration and status registers, both handshakes
+   * - ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
+     - Wrappers, the only modules that instantiate kit cells or macros
+
+``LANES`` is 4. It is the block's sizing parameter (3 to 5) and follows from
+the first synthesis, given under "Size".
+
+Memories
+--------
+
+Ring
+~~~~
+
+Tick number ``k`` (counted by the ingest from 0 at the first open tick after
+``rst_n``) uses slot ``s = k mod 128``, which is also the ``hit_tick`` of its
+hits. The cell of channel ``c`` lies in bank ``s mod 8``, at address
+``(s div 8) * 32 + c div 4``, byte ``c mod 4`` (bits ``8*(c mod 4) + 7`` down
+to ``8*(c mod 4)``). A whole tick is therefore 32 words of one bank, and the
+three ticks of a neighborhood lie in three different banks.
+
+Port 1 of each bank is read-only and serves growth and seed reads. Port 0
+serves writes only: the ingest's whole words, and marks, which write zero
+bytes under ``wmask0``. ``dout0`` is unused. Read data of both ports arrives
+after the falling edge of the read cycle and is held only until shortly after
+the next rising edge, so the bank registers it at that edge.
+
+A read and a write of the same word are never issued in the same cycle,
+because the macro's read data is then undefined. A mark write whose word is
+being read waits, and its entry in the pending-mark table covers the read.
+A stalled request drops ``csb1`` and keeps its data in the bank's register, so
+a repeated read can never hold off a write.
+
+Frontier queue and seed list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the two queue macros holds the frontier in words 0 to 383 and the seed
+list in words 384 to 511. Both lists are circular FIFOs of 16-bit entries, two
+to a word (entry ``2p`` in bits 15:0 of pair ``p``, entry ``2p + 1`` in bits
+31:16). Pair ``p`` of a list lies in macro ``p mod 2`` at word ``p div 2`` of
+that list's part. Any even head therefore pops four entries with one port-1
+read of each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Entry
+     - Bits
+   * - Frontier
+     - [6:0] channel, [13:7] tick slot, [14] generation parity, [15] 0
+   * - Seed
+     - [6:0] channel, [14:7] tick number modulo 256, [15] 0
+
+The frontier holds 1536 entries and the seed list 512. Frontier writes take
+port 0 first. Seeds wait in an 8-entry buffer of flip-flops and are written
+two to a word in cycles that the frontier leaves free; they take a cycle from
+the frontier only when the buffer holds 6 or more. Neither list reads a word
+that port 0 writes in the same cycle. A push into a full frontier is claimed
+and counted but not queued, and sets the record's ``overflow`` bit. A seed
+that finds the list and its buffer full is dropped and counted in
+``SEED_DROPS``.
+
+Region growth
+-------------
+
+This section defines what a region is. The reference model implements it
+directly, and the RTL must give the same records.
+
+Window
+~~~~~~
+
+A region whose seed has tick number ``ks`` sees the ticks from
+``max(ks - BACK, 0)`` to ``ks + AHEAD``, taking ``BACK``, ``AHEAD`` and every
+other field of the configuration as they were when the region started.
+``BACK + AHEAD`` is at most 96, so the 97 slots of a window are distinct and
+the ring keeps at least 31 further ticks. Channels outside 0 to 127 do not
+exist.
+
+Order of growth
+~~~~~~~~~~~~~~~
+
+1. Seeds are taken in the order of the seed list, which is the order of the
+   hits. A seed is ready once tick ``ks + AHEAD`` is closed. A ready seed whose
+   cell reads 0 in the ring was claimed by an earlier region and is skipped.
+   Otherwise it starts a region: it is claimed as generation 0.
+2. Claimed cells join a first-in first-out frontier. The oldest cell ``X`` of
+   generation ``g`` is popped, and its eight neighbors are examined in this
+   order: first those in ``X``'s own word (``c div 4``), by rising tick and
+   then rising channel; then, for a cell at the edge of its word, those in the
+   neighboring word (channel ``c - 1`` when ``c mod 4 = 0``, channel ``c + 1``
+   when ``c mod 4 = 3``), by rising tick.
+3. A neighbor is claimed by ``X`` if it lies inside the window, its charge is
+   above ``GROW_THR`` (a claimed cell reads 0, so it never passes), and
+   ``g + 1`` is below ``GEN_LIMIT``. A neighbor that passes the first two tests
+   but not the last is left in the ring and sets ``gen_limit``. A claimed cell
+   is zeroed and joins the frontier as generation ``g + 1``.
+4. The region closes when the frontier is empty. Its record is then sent, and
+   the next seed is taken.
+
+Because the frontier is first-in first-out, each cell's generation is its
+breadth-first distance from the seed in the 8-connected grid of cells above
+``GROW_THR``.
+
+Region figures
+~~~~~~~~~~~~~~
+
+Every claimed cell counts, the seed included. With ``dx = c - seed channel``
+and ``dy = k - ks`` for a cell of channel ``c`` and tick number ``k``, and
+``q`` its charge, the lanes accumulate
+
+.. math::
+
+   S_0 = \sum q,\quad S_x = \sum q\,dx,\quad S_y = \sum q\,dy,\quad
+   S_{xx} = \sum q\,dx^2,\quad S_{yy} = \sum q\,dy^2,\quad S_{xy} = \sum q\,dx\,dy .
+
+``generations`` is one more than the largest generation claimed. The width of
+generation ``g`` is the number of cells claimed into it, and ``peak_width`` is
+the largest width, generation 0 (width 1) included.
+
+A popped cell is a branch point when the neighbors that it claimed form two or
+more separate runs around its ring of eight. The ring is taken in the order
+(c+1, k), (c+1, k+1), (c, k+1), (c-1, k+1), (c-1, k), (c-1, k-1), (c, k-1),
+(c+1, k-1) and closes on itself, so that claimed neighbors at the first and
+last place form one run.
+
+The classifier forms the charge-weighted covariance, scaled by
+:math:`S_0^2` so that it stays in integers:
+
+.. math::
+
+   A = S_0 S_{xx} - S_x^2,\quad C = S_0 S_{yy} - S_y^2,\quad B = S_0 S_{xy} - S_x S_y .
+
+With ``T = SPREAD_THR`` (channel squared times 16) and
+:math:`K = T S_0^2`, the smaller eigenvalue of the covariance is above
+``SPREAD_THR / 16`` exactly when
+
+.. math::
+
+   D_1 = 16A - K > 0 \quad\text{and}\quad D_1 D_2 > 256 B^2, \qquad D_2 = 16C - K .
+
+``spread`` is that result. ``wide`` is ``peak_width >= WIDTH_THR`` and
+``branched`` is ``branches >= BRANCH_THR``. A region of one cell has
+``A = B = C = 0`` and is never spread.
+
+.. list-table:: Sizes of the sums at the largest region (97 ticks by 128 channels, charge 255)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Bits
+     - Bound
+   * - cells
+     - 14
+     - 12,416
+   * - ``S_0``
+     - 22
+     - 3,166,080
+   * - ``S_x``, ``S_y``
+     - 30 signed
+     - 127 and 96 times ``S_0``
+   * - ``S_xx``, ``S_yy``, ``S_xy``
+     - 37 signed
+     - 16,129 times ``S_0``
+   * - ``A``, ``B``, ``C``
+     - 60 signed
+     - 
+   * - ``D_1 D_2``, ``256 B^2``
+     - 128 signed
+     - 
+
+Growth pipeline
+---------------
+
+The lanes hold up to ``LANES`` popped cells in age order. Each cell becomes one
+word-column request, a read of the same word index in the banks of ticks
+``k - 1``, ``k`` and ``k + 1``; a cell at the edge of its word becomes two, for
+its own word and then the neighboring one. Word-columns of ticks outside the
+window are not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - POP
+     - 1
+     - Port-1 read of up to four frontier entries, registered in the lanes
+   * - REQUEST
+     - 2
+     - Word-column requests, window masks, arbitration, bank ``addr1`` and
+       ``csb1``
+   * - READ
+     - 3
+     - Bank read. After the falling edge, each bank compares its four bytes with
+       ``GROW_THR`` and registers four flags and the four charges
+   * - PUSH
+     - 4
+     - Flags through the crossbar to the lanes, duplicate masks, candidates,
+       branch test, compaction in age order, mark-table entries, charges to the
+       moment slices
+   * - WRITE
+     - 5
+     - Queue port-0 write. A cell written here can be popped in the next cycle
+
+**Arbitration.** The requests of one cycle are ranked by the age of their cells,
+and the two requests of one cell by word order. The arbiter grants the longest
+prefix of that ranking in which no two requests need one bank at different
+addresses; requests on the same bank and address share the read. A cell's
+second request is therefore granted in the cycle after its first at the
+earliest, and no younger request overtakes it. At most one request a cycle is
+a second request, and it is then the oldest of its cycle.
+
+**Generation fence.** No request of generation ``g + 1`` is granted while a
+request of generation ``g`` is still in REQUEST or READ. Every request in
+flight therefore belongs to at most two adjacent generations, and the parity
+bit in the frontier entry names the generation.
+
+**Duplicate masks.** A cell can be seen by two requests only if they read the
+same word. At PUSH the flags of each request are masked with
+
+1. the claims of older requests in the same PUSH cycle on the same bank (they
+   read the same address, because a bank reads one address a cycle);
+2. the bank's pending-mark table, looked up by address: it holds every claim
+   of an earlier PUSH cycle that has not yet been written to the SRAM.
+
+A table entry leaves only after port 0 has written it. A write is never issued
+in the cycle in which its word is read, so a read either sees the write in the
+SRAM or finds the entry in the table at PUSH. In each PUSH cycle a bank gets
+at most one new entry, the OR of the claims of every lane on the address that
+it read. The table has 4 entries. When it is full or cannot take the next
+cycle's entry, REQUEST grants nothing.
+
+**Bypass.** When the frontier queue and the push FIFO hold no entry, and
+``BYPASS_OFF`` is 0, up to ``LANES`` cells pushed in PUSH go straight into the
+lanes for the next REQUEST, skipping WRITE and POP; the rest are queued behind
+them. A thin region such as a shallow track then grows a generation every
+three cycles.
+
+**Seed checks.** The seed list's head is read into a buffer of four entries.
+When the frontier and push FIFO are empty and no region request remains in
+REQUEST, up to four ready seeds whose ticks fall in different banks are sent
+through REQUEST as one-word reads. The oldest seed whose cell is not 0 is
+held as the next region's seed; the dead seeds older than it leave the list.
+If the current region pushes any cell after the check's PUSH, the held result
+is dropped and the check repeats. Otherwise the next region starts as soon as
+the current one has closed: its seed is marked, pushed as generation 0 and
+starts the configuration snapshot.
+
+**Loop.** The loop from POP to the next POP of a pushed cell is five cycles,
+and six when the cell is found by a second request. With the bypass the loop
+from REQUEST to REQUEST is three cycles, four through a second request.
+
+Ingest and window stall
+-----------------------
+
+The ingest writes the 32 words of the open tick in rising word order, one a
+cycle when its bank's port 0 is free, and assembles each word from the hits
+that fall in it. Writing a tick therefore takes at least 32 cycles, which sets
+the block's least time a tick. Hits of one word and the write of the word
+before it overlap.
+
+While a region grows, and until every mark of that region has been written,
+the ingest does not open the tick that would reuse the slot of the region's
+first window tick. It holds ``hit_ready`` low instead and counts the cycles in
+``STALLS``. Growth never waits for the ingest, so this cannot deadlock. A
+region that reaches ``GEN_LIMIT`` ends, which bounds the stall. Once growth has
+ended and the marks are written, the region no longer holds the ring, whether
+or not its record has left.
+
+Seed control ages the seed list on the ingest's tick number. A seed at the
+head whose window start is within one tick of the open tick in ring order
+(``ks - BACK + 127 <= open tick``) is dropped and counted, also while a
+record waits on ``rec_ready``. Seeds carry an 8-bit tick number, so their age
+is never ambiguous while they are in the list.
+
+Classifier
+----------
+
+The classifier takes a closed region's sums into a two-entry buffer, adds the
+lane slices, and runs the spread test as a sequence of products on one
+multiplier. It then loads the record register. The test takes a fixed number
+of cycles, given in the RTL as ``CLASSIFY_CYCLES`` and in the table under
+"Performance", so that the workload's cost per region is known.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Clock
+     - Port
+     - Mode
+     - Period
+   * - ``clk``
+     - ``clk``
+     - ``func``
+     - 12.5 ns (80 MHz), 40 cycles a 2 MHz sample tick
+   * - ``clk``
+     - ``clk``
+     - ``shift``
+     - 50 ns (20 MHz)
+   * - ``pclk``
+     - ``pclk``
+     - ``func``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+
+In test mode a ``clock_mux`` puts the APB registers on ``clk``, so that every
+scan chain shifts on ``clk``. Each reset passes a ``reset_sync`` of two
+flip-flops that synchronizes its assertion as well as its release. The port
+flip-flops of a domain (``hit_ready``, the skid buffer, ``rec_valid``, the
+record register, ``pready``, ``prdata``, ``pslverr``) reset from that output,
+and the rest of the domain one cycle later from a second stage. A handshake at
+a port therefore never changes in the middle of a cycle, and no port takes a
+transfer while the logic behind it is in reset. Test mode bypasses both
+stages.
+
+The configuration crosses to the core by a four-phase request and acknowledge
+handshake that repeats without end. The ``pclk`` side loads a held copy of the
+registers only while the handshake is idle, and raises the request; the core
+takes the copy when its synchronized request rises. The held copy is not
+reset, so a reset on either side can never mix old and new bits. Status
+crosses back in the same way. After either reset the handshake resumes by
+itself and resends the configuration.
+
+Size
+----
+
+The first synthesis with four lanes is given in runs/. ``LANES`` stays at 4
+unless that synthesis says otherwise.
+
+Floorplan
+---------
+
+Utilization is the synthesized standard-cell area over the core area that the
+macros leave free, 46% at the floorplan. Sign-off's ``utilisation_pct`` counts
+the macros too and reads near 89% here.
+
+The macros stand in two rows of five, rotated so that each is 416.54 um wide
+and 683.1 um tall, flush with the core's edges. The south row faces north and
+the north row faces south, so that the short side of each macro with the
+port-0 controls faces the band between the rows. Neighboring columns are
+mirrored so that two ``dout1`` sides share a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Column 1
+     - Column 2
+     - Column 3
+     - Column 4
+     - Column 5
+   * - North
+     - bank 4
+     - bank 5
+     - queue 1
+     - bank 6
+     - bank 7
+   * - South
+     - bank 0
+     - bank 1
+     - queue 0
+     - bank 2
+     - bank 3
+
+The band between the rows holds the lanes, the request stage and push
+compaction beside the queues, the ingest at its west end and the classifier at
+its east end. Each bank's comparators, flag register and mark table sit in the
+channel beside its read pins. The flow scripts derive the outline, the
+channels and the band from these figures and the synthesized area.
+
+Verification
+------------
+
+The Python reference model grows regions as defined under "Region growth" and
+writes the expected records of every case in tests/cases/. It also estimates
+the cycles a tick that the pipeline needs, from the rules of "Growth pipeline".
+
+Each case is two files written by model/gen_cases.py:
+
+``NAME.stim``
+  One 64-bit word a line in hexadecimal, read with ``$readmemh``. Bits 63:56
+  give the kind. ``01``: a hit transfer, with channel in 6:0, tick in 14:8,
+  charge in 23:16 and ``hit_last`` in 24. ``02``: idle, ``hit_valid`` low for
+  the count in 31:0 cycles. ``03``: an APB write of 31:0 to the address in
+  43:32, after which the bench waits 16 ``pclk`` and 16 ``clk`` cycles.
+  ``04``: wait until the count in 31:0 of records has been received. ``05``: a
+  marker, whose number in 31:0 the bench may use to start or stop a
+  measurement. ``FF``: end.
+
+``NAME.exp``
+  The expected records in order, 24 hexadecimal digits a line, ended by a line
+  of all ones (reserved bits set, so never a record).
+
+The self-checking testbench offers each transfer as soon as the last one is
+taken, unless the case says otherwise, and compares every record with the
+expected one.
