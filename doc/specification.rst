@@ -433,6 +433,55 @@ its east end. Each bank's comparators, flag register and mark table sit in the
 channel beside its read pins. The flow scripts derive the outline, the
 channels and the band from these figures and the synthesized area.
 
+Power grid
+~~~~~~~~~~
+
+The supplies are ``VPWR`` and ``VGND``, and the macros' ``vccd1`` and ``vssd1``
+pins join them. met1 rails, met4 vertical straps and met5 horizontal straps
+form the grid. Rotated, each macro's met4 supply bars run across its two short
+ends, so the grid script finds them by query and lays a met5 strap over each.
+The block's supply pins are met5 straps on all four edges.
+
+The drop must stay within 3% of the supply on each rail at the typical corner,
+with 8 mW for each macro (an estimate). Ten macros at 8 mW draw 44 mA from
+1.8 V, and most of it crosses the band, so the band needs 14 to 20 um of met5
+for each net to stay inside 54 mV.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` trunk rises from the south pin through the channel between columns
+2 and 3 into the band, and branches east and west on met3 and met4 at double
+width and spacing. Only the leaf nets below the final buffer stage use other
+layers. Every sink counts, the twenty macro clock pins included: insertion
+delay at most 3.5 ns, skew at most 0.6 ns and slew at most 0.35 ns at every
+corner. Sign-off also holds clock-pin slew to 150 ps at the typical corner,
+which is about 0.22 ns at the slow corner, so the tree is built to 0.22 ns.
+Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit at
+the roots of the lanes, the moment slices, the classifier and the ingest, each
+loaded with about 40 fF at most and buffered behind.
+
+Scan
+~~~~
+
+Eight chains, balanced by length and stitched in placement order, run from
+``scan_in[i]`` to ``scan_out[i]`` on the south edge. No chain ends on the first
+stage of a synchronizer. The SRAMs are outside the chains.
+
+Known limits
+------------
+
+Regions grow one at a time, so that records never depend on timing. A map in
+which many regions each add one cell a generation is therefore limited by the
+loop of three cycles a generation. Two such maps are run and their figures
+recorded under "Performance": the uniform 20% map in which every hit is
+seed-level, and 25 one-channel tracks five channels apart, present in every
+tick, which needs about 75 cycles a tick against 40. Both stay above the
+40-cycle tick. The block then holds ``hit_ready`` low through the window stall
+while a region grows, and seeds that age out in the list are dropped and
+counted in ``SEED_DROPS``.
+
+
 Verification
 ------------
 

@@ -1,0 +1,254 @@
+Design review
+=============
+
+Before the RTL was written, concrete cases were worked step by step through
+the plan of ``ondioline_rge``, and every fault that could be shown is listed
+below with its failing case, the fix that the specification and "Ports and
+registers" now contain, and the bench run, model or flow run that covers it.
+A row marked open is a limit of the design that you should expect to meet in
+operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A shallow track of 384 cells that crosses all 128 channels in 16 ticks
+       needs 128 generations of five cycles, 45 to 52 cycles a tick against
+       40. A uniform 20% map in which every hit is seed-level gives about 9
+       regions and 21 generations a tick, over 100 cycles.
+     - High
+     - Pushed cells bypass the queue when the frontier and push FIFO are
+       empty, so a thin region grows a generation every three cycles (four
+       through a second request). Up to four seeds are checked at once, and
+       the check overlaps the end of the current region. The classifier has a
+       two-region buffer and a fixed ``CLASSIFY_CYCLES``. The all-seed map is
+       expected to stay above 40 cycles a tick and is kept as a listed limit
+       (open), because concurrent regions would make records depend on timing.
+       The seed-run filter of the first fix was later removed (R2-2).
+     - ``workload`` run, ``tick_cycles`` at most 40. ``stress`` run,
+       ``stress_tick_cycles`` recorded. Cycles a tick from
+       ``model/perf_model.py`` before the RTL
+   * - DR-2
+     - A word-edge cell that ends generation ``g`` is granted after a younger
+       cell of ``g + 1`` on free banks. A cell that the younger one claims is
+       labelled ``g + 2``, and the parity bit then shifts every later
+       generation (36 to 509 of 600 cells wrong when modelled).
+     - High
+     - Generation fence in the request stage, and strict age order in the
+       arbiter, in the duplicate masks for bytes that two requests
+       read, and in push compaction.
+     - ``edges`` run (a word-edge cell ends a generation), ``lanes`` run,
+       generation-order property of ``model/murphi/lane_pipeline.m``
+   * - DR-3
+     - Four seeds on consecutive cycles take queue port 0 ahead of the
+       frontier pushes, and the loop of a word-edge cell grows from 6 to 9 or
+       10 cycles.
+     - Medium
+     - Frontier writes take port 0 first. Seeds wait in an 8-entry buffer and
+       take a cycle from the frontier only when it holds 6 or more.
+     - ``track`` run, ``loop_cycles`` with seed-level hits arriving during
+       growth
+   * - DR-4
+     - With ``AHEAD`` at 100 ticks, the 512-entry seed list
+       sustains only 5 seeds a tick. The core of a shower fills it, and a
+       later track is never grown.
+     - High
+     - ``BACK + AHEAD`` is at most 96. A seed waits about ``AHEAD + 1`` ticks,
+       so at ``r`` seeds a tick the list holds about ``r (AHEAD + 1)``
+       entries (about 250 for the workload's 2.6 seeds a tick at ``AHEAD``
+       96). A seed that finds the list and its buffer full is counted in
+       ``SEED_DROPS``, and the peak fill is read from ``RECORDS``.
+     - ``overflow`` run (a shower burst fills the seed list), ``workload``
+       run's seed-list peak fill
+   * - DR-5
+     - ``rec_ready`` is held low for 320 ticks. No region closes, the seeds
+       are not aged, and a 7-bit tick makes a 320-tick-old seed look 64 ticks
+       old, so a region grows from a cell that was never a seed.
+     - High
+     - A region releases the ring once its growth has ended and its marks are
+       written. Seeds are aged on the ingest's tick number, also while a
+       record waits, and carry an 8-bit tick number.
+     - ``backpressure`` run (``rec_ready`` low for more than 128 ticks)
+   * - DR-6
+     - With ``BACK`` and ``AHEAD`` at 60 a region has 280 cycles before its
+       oldest slot is rewritten, and a track is cut at a point that depends
+       on the regions before it.
+     - High
+     - The ingest holds ``hit_ready`` low (the window stall, counted in
+       ``STALLS``) instead of cutting a growing region. A region stops at
+       ``GEN_LIMIT`` generations and sets ``gen_limit``, which bounds the
+       stall. A ``WINDOW`` write with ``BACK + AHEAD`` above 96 is refused.
+     - ``overflow`` run (window stall), ``workload`` run's stall-cycle
+       figure, window advance in ``model/murphi/ring_messages.m``
+   * - DR-7
+     - ``rst_n`` asserted 9 ns into a cycle drops ``hit_ready`` after the hit
+       finder has sampled it. ``presetn`` during the core's capture mixes old
+       and reset configuration bits (in one case a ``BACK + AHEAD`` of 128).
+     - High
+     - Port flip-flops enter reset at a clock edge. The held configuration
+       and status copies are not reset and load only while their handshake
+       is idle. Minimum reset lengths cover the far side's synchronizer and
+       the resend (see also R2-4).
+     - ``reset_alone`` and ``reset_both`` runs, with assertion in each cycle
+       of a transfer and at several phases
+   * - DR-8
+     - After ``rst_n`` alone, hits are filtered with reset thresholds for a
+       number of cycles that depends on ``pclk``, and the open tick restarts
+       at 0, so tick 90 either fills 2,880 empty words or drops about 1,000
+       hits.
+     - Medium
+     - ``hit_ready`` stays low until ``STATUS.CONFIGURED``. The ingest then
+       discards every transfer up to the first ``hit_last`` and opens the
+       tick that the next transfer names. Ticks not written since the release
+       are never grown into.
+     - ``reset_alone`` run, ``rst_n`` in mid-traffic with the first access
+       after release
+   * - DR-9
+     - At 46% utilization six vertical channels average 40 um against about
+       520 wires and the 60 um that sky130 macro channels need, and the band
+       is 92% dense.
+     - High
+     - Macros flush with the core, a die margin for their outer pin sides,
+       four inner channels of about 60 um and a band of about 180 um. Each
+       bank's comparators, flag register and mark table sit in its channel.
+       The south pins are spread over four channel mouths, and band density
+       is at most 65%.
+     - Placement run and its global route (overflow by channel, band
+       density), CI floorplan check script
+   * - DR-10
+     - After the falling edge, macro output, setup, uncertainty and clock OCV
+       leave 4.1 to 4.7 ns for the bank read. Compare, 1 to 1.45 mm of wire,
+       the crossbar and the masks need 4.3 to 5.4 ns.
+     - High
+     - Only the compare and its register stay in READ, beside the bank. The
+       wire, crossbar and masks move to PUSH. Useful skew on the banks'
+       ``clk1`` is the reserve.
+     - Placed timing at ss on the bank read and PUSH paths
+   * - DR-11
+     - A clock tree built to 0.35 ns slew at ss gives about 0.21 ns at
+       typical, over sign-off's 150 ps at clock pins.
+     - Medium
+     - Build the tree to about 0.22 ns at ss, load each clock gate with at
+       most about 40 fF, and check slew at every corner.
+     - Clock-slew script at every corner and mode (later), sign-off clocks
+       check (later)
+   * - DR-12
+     - The macros' ``addr``, ``wmask`` and ``csb`` carry a 0.04 ns transition
+       limit that no cell meets at ss, and their LEF has no antenna values
+       while ``clk1`` and ``addr1`` run up to 683 um.
+     - Medium
+     - The flow reads run-time copies of the macro views, and sign-off reads
+       the kit's own. Pins still over the limit are listed under
+       ``[[timing.macro_pin]]`` with that reason. A strong inverter sits
+       beside each such pin, and antennas are repaired.
+     - Grade scripts (SRAM run-time views), sign-off electrical and antenna
+       checks (later)
+   * - L-1
+     - With met5 only on the macros' supply bars and supply pins on two
+       edges, the SRAMs alone drop 56 mV against the 54 mV (3%) limit.
+     - Low
+     - At least 14 to 20 um of met5 for each net across the band, and supply
+       pins on all four edges.
+     - Sign-off IR-drop check (later)
+   * - L-2
+     - The APB input and output budgets of 20 ns each take the whole ``pclk``
+       period, so no logic fits between a flip-flop and ``prdata``,
+       ``pready`` or ``pslverr``.
+     - Low
+     - Every output of the block comes straight from a flip-flop.
+     - Sign-off slack check at the port budgets (later)
+   * - L-3
+     - Sign-off's ``utilisation_pct`` counts the macros and reads about 89%
+       for a floorplan at the planned 46%.
+     - Low
+     - Utilization is defined as the standard-cell area over the core area
+       that the macros leave free.
+     - CI floorplan check script
+   * - L-4
+     - If both words of a four-entry pop fall in one queue macro, POP
+       delivers two entries that cycle instead of four.
+     - Low
+     - Pair ``p`` of each list lies in macro ``p mod 2``, so any even head
+       pops four entries with one read of each macro.
+     - ``lanes`` run, ``workload`` run's ``tick_cycles``
+   * - L-5
+     - A stalled request re-reads its word every cycle. The mark write of
+       that word is never issued in the cycle of its read, so it waits
+       without end.
+     - Low
+     - A stalled request drops ``csb1`` and keeps its data in the bank's
+       register.
+     - Deadlock check of ``model/murphi/ring_messages.m``, ``lanes`` run
+   * - L-6
+     - The frontier empties while claimed cells still wait in the push FIFO,
+       and the region closes without them.
+     - Low
+     - A region closes only when the frontier queue, the push FIFO and the
+       pipeline are empty.
+     - No-loss property of ``model/murphi/lane_pipeline.m``, ``workload``
+       records
+   * - L-7
+     - A ``THRESH`` write while a region grows changes ``GROW_THR`` for part of
+       the region, and a ``SEED_THR`` change in mid-tick splits the seeds of
+       that tick between two thresholds.
+     - Low
+     - Each region takes the configuration in force at its start. The ingest
+       applies ``SEED_THR`` from the next tick that it opens.
+     - ``config`` run
+   * - L-8
+     - "Later" is not defined for a 7-bit ``hit_tick``. A zero-charge
+       ``hit_last`` transfer on a channel below the last one taken is dropped
+       as out of order, so its tick never closes.
+     - Low
+     - A ``hit_tick`` 1 to 63 ahead of the open tick is later, and 64 to 127
+       ahead is dropped. A zero-charge transfer is exempt from channel order.
+     - ``errors`` run
+   * - R2-1
+     - A 20% map of 25 one-channel tracks five channels apart, present in
+       every tick, needs 25 generations of one cell a tick. At three cycles
+       each at best that is 75 cycles a tick against 40.
+     - High
+     - None (open). One region grows at a time so that records never depend
+       on timing, and this map stays a listed limit with its estimated
+       figure.
+     - Cycles a tick of this map from ``model/perf_model.py``
+   * - R2-2
+     - A shallow track whose region stops at ``GEN_LIMIT`` loses the rest of
+       its cells when only the first seed of a run of seed-level channels
+       entered the list.
+     - High
+     - Every hit above ``SEED_THR`` enters the seed list, so a later seed on
+       the same track starts a new region. The list's bound follows from its
+       512 entries and the seed rate (DR-4).
+     - ``thresholds`` run (a shallow track longer than ``GEN_LIMIT``
+       generations), ``workload`` run's seed-list peak fill
+   * - R2-3
+     - A region ends at ``GEN_LIMIT`` with marks still in a bank's table. The
+       ingest reuses the slot and writes it first, and the late mark erases a
+       new hit.
+     - High
+     - The region holds the ring until every one of its marks is written,
+       and the ingest holds ``hit_ready`` low until then.
+     - ``overflow`` run (window stall), ``model/murphi/ring_messages.m``
+   * - R2-4
+     - Reset assertion reaches the port flip-flops unsynchronized, or after
+       the logic behind them has entered reset.
+     - High
+     - ``reset_sync`` synchronizes assertion and release. Port flip-flops
+       reset from its first stage and the rest of the domain one cycle later.
+       Each reset is at least 4 cycles of its clock.
+     - ``reset_alone`` and ``reset_both`` runs
+   * - R2-5
+     - The slow-corner SRAM timing is the typical view plus 10%, while the
+       kit's standard cells slow by about 1.7 times between those corners.
+     - Medium
+     - The grade scripts scale the macros' late derate by the kit's own
+       ss-to-typical delay ratio of standard cells, on top of 1.10 x 1.07.
+       The resulting figures are marked as estimates.
+     - Placed timing at ss on the bank read and PUSH paths
