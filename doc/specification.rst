@@ -476,11 +476,99 @@ which many regions each add one cell a generation is therefore limited by the
 loop of three cycles a generation. Two such maps are run and their figures
 recorded under "Performance": the uniform 20% map in which every hit is
 seed-level, and 25 one-channel tracks five channels apart, present in every
-tick, which needs about 75 cycles a tick against 40. Both stay above the
-40-cycle tick. The block then holds ``hit_ready`` low through the window stall
+tick. The performance model puts them at 217 and 58 cycles a tick, and both
+stay above the 40-cycle tick. The block then holds ``hit_ready`` low through the window stall
 while a region grows, and seeds that age out in the list are dropped and
 counted in ``SEED_DROPS``.
 
+
+Performance
+-----------
+
+The cycles a tick that the block needs are estimated by a cycle-approximate
+model of the rules under "Growth pipeline", run with ``python3
+model/perf_model.py``. It replays a case with a transfer offered in every
+cycle and ``rec_ready`` always high, and it grows each region along the pop
+order of the reference model. The figures below are estimates of that model,
+not measurements of the RTL. ``tick_cycles`` is counted as the testbench
+counts it under "Verification", so it includes the empty ticks that release
+the last seeds and the growth of the backlog after them.
+
+.. list-table:: Model parameters
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Parameter
+     - Value
+     - Source
+   * - ``LANES``, entries popped and queue writes a cycle
+     - 4
+     - "Growth pipeline"
+   * - ``CLASSIFY_CYCLES``, with a two-region buffer
+     - 40
+     - "Classifier"
+   * - Seed check, up to four seeds in different banks
+     - every 3 cycles
+     - Assumed: the next check waits for the result of the last
+   * - Mark table, frontier, seed list and buffer
+     - 4, 1536, 512 and 8
+     - "Memories", "Growth pipeline"
+   * - APB write as seen by the stream
+     - 75 cycles
+     - 16 ``pclk`` and 16 ``clk`` cycles, and the transfer
+
+.. list-table:: Estimates from ``python3 model/perf_model.py``
+   :header-rows: 1
+   :widths: 26 14 16 16 14 14
+
+   * - Map
+     - ``tick_cycles``
+     - Without growth
+     - Region cycles a tick
+     - Seed-list peak
+     - Stall cycles
+   * - ``workload``
+     - 40.2
+     - 37.1
+     - 30.6
+     - 113
+     - 0
+   * - ``stress``
+     - 216.8
+     - 56.7
+     - 192.5
+     - 451
+     - 0
+   * - 25 one-channel tracks five channels apart, in every tick
+     - 57.8
+     - 33.8
+     - 49.5
+     - 174
+     - 0
+
+The workload sits at the 40-cycle limit, and the ingest sets most of it. The
+ingest needs 33 cycles for a tick of up to 32 hits and one more for every
+further hit, and a mark write takes a bank port ahead of an ingest write,
+which cost the workload 501 cycles (2.3 a tick). Growth runs beside the
+ingest, but its backlog at the end of the window adds about a cycle a tick.
+The column without growth (``--without-growth``) gives every region no time
+and keeps the ingest and the seed checks.
+
+The stress map is bound by the classifier: its 169 regions need 6,760 of the
+7,374 cycles at 40 cycles each. The 25 tracks are bound by growth, because
+every generation holds two cells and a region closes every 1.2 ticks. Their
+seed backlog comes within 15 ticks of ageing, so a longer run of that map
+drops seeds.
+
+The model leaves out the following, so you should expect the RTL to need a
+few more cycles than these figures:
+
+- the seed-list head reads that share port 1 of the queue macros with POP;
+- the rule that no list reads a word that port 0 writes in the same cycle;
+- the latency of the moment slices and the classifier input at region close;
+- a lane popping in the cycle in which its last request is granted, which the
+  model allows;
+- the registered ``hit_ready`` of the skid buffer.
 
 Verification
 ------------
@@ -488,8 +576,12 @@ Verification
 The Python reference model grows regions as defined under "Region growth" and
 writes the expected records of every case in tests/cases/. It also estimates
 the cycles a tick that the pipeline needs, from the rules of "Growth pipeline".
+You regenerate the cases with ``python3 model/gen_cases.py`` and run the model
+on one of them with ``python3 model/rge_model.py tests/cases/NAME.stim --exp
+tests/cases/NAME.exp``.
 
-Each case is two files written by model/gen_cases.py:
+Each case is three files written by model/gen_cases.py, each beginning with a
+comment line that says so:
 
 ``NAME.stim``
   One 64-bit word a line in hexadecimal, read with ``$readmemh``. Bits 63:56
@@ -497,13 +589,101 @@ Each case is two files written by model/gen_cases.py:
   charge in 23:16 and ``hit_last`` in 24. ``02``: idle, ``hit_valid`` low for
   the count in 31:0 cycles. ``03``: an APB write of 31:0 to the address in
   43:32, after which the bench waits 16 ``pclk`` and 16 ``clk`` cycles.
-  ``04``: wait until the count in 31:0 of records has been received. ``05``: a
-  marker, whose number in 31:0 the bench may use to start or stop a
-  measurement. ``FF``: end.
+  ``04``: wait until the count in 31:0 of records has been received, counted
+  from the start of the case or from its last marker 1. ``05``: a marker,
+  whose number in 31:0 is given in the table below. ``FF``: end.
 
 ``NAME.exp``
   The expected records in order, 24 hexadecimal digits a line, ended by a line
-  of all ones (reserved bits set, so never a record).
+  of all ones (reserved bits set, so never a record). Where the case holds a
+  marker 1, the file holds only the records received after it.
+
+``NAME.cnt``
+  Three 32-bit words in hexadecimal: the final ``HIT_DROPS``, ``SEED_DROPS``
+  and the number of records of the case. ``FFFFFFFF`` means that the figure
+  depends on timing and is not given.
+
+.. list-table:: Markers
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Number
+     - Meaning
+   * - 1
+     - Records received before this point are counted but not compared. The
+       case places it after enough empty ticks and idle cycles that every
+       earlier record has left the block
+   * - 2
+     - Start of the throughput window
+   * - 3
+     - End of the throughput window. It follows a kind ``04`` wait, so the
+       window includes the growth of every seed taken in it
+
+``tick_cycles`` is the number of ``clk`` cycles from marker 2 to marker 3
+divided by the number of transfers with ``hit_last`` sent between them. No
+jump of the tick number falls inside a window, so that count is also the
+number of ticks.
+
+Every case begins with a zero-charge transfer with ``hit_last`` at tick 127,
+which the block discards after ``rst_n``. The first open tick is therefore
+tick number 0 in slot 0, and a replay after a reset starts the same way.
+Configuration writes come only where every earlier region has sent its record
+(after a kind ``04`` wait) and are followed by two empty ticks, so that no hit
+depends on when the write reaches the core.
+
+The model cannot predict a frontier overflow or a seed drop, because both
+depend on timing. The cases keep every frontier below 1472 entries and every
+seed backlog short of ageing, except where the table below says otherwise.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - Contents
+   * - ``workload``
+     - 200 ticks of 20% occupancy: tracks at every angle, the shallow ones
+       included, showers and isolated noise. About one hit in ten is above
+       ``SEED_THR``. No tick carries more than 38 hits, because the hit input
+       takes one transfer a cycle. Markers 2 and 3 enclose tick 24 to the end
+   * - ``stress``
+     - 18 ticks of a uniform random 20% map in which every hit is above
+       ``SEED_THR``, inside markers 2 and 3. The map is kept that short so
+       that its 455 seeds fit in the seed list
+   * - ``track``
+     - Isolated straight tracks along one channel, zigzagging across a word
+       edge, and along the channels of one tick, of four lengths each, first
+       with ``BYPASS_OFF`` set and then with it clear. Each seed is the last
+       cell of its track, with ``BACK`` 80 and ``AHEAD`` 2, and each record
+       is awaited before the next track starts
+   * - ``thresholds``
+     - Charges at and one above ``SEED_THR`` and ``GROW_THR``, peak widths of
+       11 and 12, 2 and 3 branch points, and spreads just below, exactly at
+       and just above ``SPREAD_THR``
+   * - ``edges``
+     - Seeds in the first ticks, channels 0 and 127, word edges, cells one
+       tick outside and at each end of the window, slots wrapping from 127 to
+       0, and tick numbers past 256 and 512
+   * - ``lanes``
+     - Dense blobs, word-edge cells that end a generation, and random fills
+       across word edges
+   * - ``overflow``
+     - ``GEN_LIMIT`` reached, a band of 24 channels that fills a window of 97
+       ticks and holds the ingest (``STALLS`` above 0), and a band of 560
+       seed-level hits with ``AHEAD`` 90 that overflows the seed list
+       (``SEED_DROPS`` above 0, the records do not depend on it)
+   * - ``errors``
+     - Ticks behind and 64 or more ahead, channels repeated or out of order,
+       zero-charge transfers, jumps of 1 and 63 ticks
+   * - ``config``
+     - Traffic after each change of thresholds, window, classes, spread and
+       bypass, and after rejected writes
+   * - ``backpressure``
+     - 24 ticks of traffic, then 300 empty ticks during which the bench holds
+       ``rec_ready`` low for more than 128 ticks, then marker 1 and 24 ticks
+       of traffic
+   * - ``resets``
+     - 60 ticks of plain traffic
 
 The self-checking testbench offers each transfer as soon as the last one is
 taken, unless the case says otherwise, and compares every record with the
