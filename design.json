@@ -13,30 +13,68 @@
     "rtl/growth_lane.sv",
     "rtl/push_compact.sv",
     "rtl/hit_ingest.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/region_classifier.sv",
     "rtl/apb_registers.sv",
     "rtl/ondioline_rge.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ondioline_rge_tb",
-    "files": ["tb/ondioline_rge_tb.sv"],
+    "files": [
+      "tb/ondioline_rge_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rge_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/ondioline_rge/setup.tcl", "sdc": ["flow/ondioline_rge/func.sdc"]},
-  "goal": {"figure": "bench_tick_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ondioline_rge/setup.tcl",
+    "sdc": [
+      "flow/ondioline_rge/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tick_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

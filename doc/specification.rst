@@ -72,8 +72,9 @@ Ring
 ~~~~
 
 Tick number ``k`` (counted by the ingest from 0 at the first open tick after
-``rst_n``) uses slot ``s = k mod 128``, which is also the ``hit_tick`` of its
-hits. The cell of channel ``c`` lies in bank ``s mod 8``, at address
+``rst_n``) uses slot ``s = k mod 128``. The ingest keeps the ``hit_tick`` of
+tick number 0, and the classifier adds it back, so that the record gives the
+seed's own ``hit_tick`` while the growth engine works in tick numbers alone. The cell of channel ``c`` lies in bank ``s mod 8``, at address
 ``(s div 8) * 32 + c div 4``, byte ``c mod 4`` (bits ``8*(c mod 4) + 7`` down
 to ``8*(c mod 4)``). A whole tick is therefore 32 words of one bank, and the
 three ticks of a neighborhood lie in three different banks.
