@@ -52,9 +52,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stress",
+      "+test=track",
+      "+test=thresholds",
+      "+test=edges",
+      "+test=lanes",
+      "+test=overflow",
+      "+test=errors",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset_alone",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

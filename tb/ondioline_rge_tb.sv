@@ -1,0 +1,1291 @@
+// Ondioline-RGE top-level testbench
+
+`timescale 1ns/1ps
+
+module ondioline_rge_tb;
+
+  localparam int STIM_DEPTH = 131072;
+  localparam int EXPECT_DEPTH = 16384;
+  localparam int RECORD_DEPTH = 16384;
+  localparam int SEED_DEPTH = 131072;
+  localparam int TICK_DEPTH = 65536;
+  localparam int IDLE_LIMIT = 40000;
+  localparam int CYCLE_LIMIT = 3000000;
+  localparam int APB_WAIT_LIMIT = 32;
+  localparam real PCLK_PERIOD = 40.0;
+  localparam real PCLK_OFFSET = 3.1;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_THRESH = 12'h008;
+  localparam logic [11:0] ADDR_WINDOW = 12'h00C;
+  localparam logic [11:0] ADDR_CLASS = 12'h010;
+  localparam logic [11:0] ADDR_SPREAD = 12'h014;
+  localparam logic [11:0] ADDR_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_DROPS = 12'h024;
+  localparam logic [11:0] ADDR_RECORDS = 12'h028;
+  localparam logic [11:0] ADDR_STALLS = 12'h02C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4F52_4745;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0000;
+  localparam logic [31:0] THRESH_RESET = 32'h0000_0830;
+  localparam logic [31:0] WINDOW_RESET = 32'h0060_1010;
+  localparam logic [31:0] CLASS_RESET = 32'h0003_000C;
+  localparam logic [31:0] SPREAD_RESET = 32'h0000_0040;
+
+  localparam logic [31:0] CTRL_MASK = 32'h0000_0001;
+  localparam logic [31:0] THRESH_MASK = 32'h0000_FFFF;
+  localparam logic [31:0] WINDOW_MASK = 32'h00FF_7F7F;
+  localparam logic [31:0] CLASS_MASK = 32'h00FF_03FF;
+  localparam logic [31:0] SPREAD_MASK = 32'h0000_0FFF;
+
+  // Stimulus kinds
+  localparam logic [7:0] KIND_HIT = 8'h01;
+  localparam logic [7:0] KIND_IDLE = 8'h02;
+  localparam logic [7:0] KIND_WRITE = 8'h03;
+  localparam logic [7:0] KIND_WAIT = 8'h04;
+  localparam logic [7:0] KIND_MARKER = 8'h05;
+  localparam logic [7:0] KIND_END = 8'hFF;
+
+  localparam logic [95:0] EXPECT_END = {96{1'b1}};
+  localparam logic [31:0] COUNT_UNKNOWN = 32'hFFFF_FFFF;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic        hit_valid = 1'b0;
+  logic        hit_ready;
+  logic [6:0]  hit_channel = '0;
+  logic [6:0]  hit_tick = '0;
+  logic [7:0]  hit_charge = '0;
+  logic        hit_last = 1'b0;
+  logic        rec_valid;
+  logic        rec_ready = 1'b0;
+  logic [95:0] rec_data;
+  logic        pclk = 1'b0;
+  logic        presetn;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  ondioline_rge dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hit_valid   (hit_valid),
+    .hit_ready   (hit_ready),
+    .hit_channel (hit_channel),
+    .hit_tick    (hit_tick),
+    .hit_charge  (hit_charge),
+    .hit_last    (hit_last),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Clocks
+  real clk_period = 12.5;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 12.5;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Start pclk off the clk grid so that the two clocks walk through every phase.
+  initial begin
+    #(PCLK_OFFSET);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // Run state
+  string test_name = "";
+  string case_name = "";
+  string case_dir = "tests/cases";
+  bit random_ready = 1'b0;
+  bit hold_ready_low = 1'b0;
+  bit compare_enabled = 1'b0;
+  bit apb_lock = 1'b0;
+  int unsigned cycle = 0;
+  int unsigned progress_cycle = 0;
+  bit core_judged = 1'b0;
+  bit apb_judged = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+
+  // Case contents
+  logic [63:0] stim [0:STIM_DEPTH-1];
+  logic [95:0] expected [0:EXPECT_DEPTH-1];
+  logic [31:0] case_counts [0:2];
+  int stim_count = 0;
+  int expect_count = 0;
+  int current_item = 0;
+  bit case_has_compare_marker = 1'b0;
+
+  // Register mirror
+  logic [31:0] mirror_ctrl = CTRL_RESET;
+  logic [31:0] mirror_thresh = THRESH_RESET;
+  logic [31:0] mirror_window = WINDOW_RESET;
+  logic [31:0] mirror_class = CLASS_RESET;
+  logic [31:0] mirror_spread = SPREAD_RESET;
+
+  // Ingest mirror
+  typedef enum logic [1:0] {INGEST_RESET, INGEST_DISCARD, INGEST_FIRST, INGEST_OPEN} ingest_state_t;
+  ingest_state_t ingest_state = INGEST_RESET;
+  int open_tick_number = 0;
+  logic [6:0] open_slot = '0;
+  bit open_pending = 1'b0;
+  int last_channel = -1;
+  logic [7:0] ingest_seed_thr = THRESH_RESET[7:0];
+  int hit_drops_expected = 0;
+  int transfers_taken = 0;
+  int closed_cycle [0:TICK_DEPTH-1];
+
+  // Seed list mirror
+  logic [6:0] seed_channel [0:SEED_DEPTH-1];
+  int seed_number [0:SEED_DEPTH-1];
+  int seed_count = 0;
+  int seed_pointer = 0;
+
+  // Records of the pass
+  int pass_records = 0;
+  int marker_records = 0;
+  int compare_index = 0;
+  int record_offer_cycle [0:RECORD_DEPTH-1];
+  int record_seed_number [0:RECORD_DEPTH-1];
+  logic [95:0] record_value [0:RECORD_DEPTH-1];
+  bit record_bypass_off [0:RECORD_DEPTH-1];
+  int record_ahead [0:RECORD_DEPTH-1];
+  int offer_start = 0;
+  bit offer_waiting = 1'b0;
+  logic [95:0] offer_data = '0;
+
+  // Throughput window
+  bit window_started = 1'b0;
+  bit window_stopped = 1'b0;
+  int window_start_cycle = 0;
+  int window_stop_cycle = 0;
+  int window_ticks = 0;
+  int window_waits = 0;
+  int window_last_transfer = 0;
+
+  // Report the first failure and stop. Verilator ends the run only after the current
+  // time step, so the flag keeps later code in that step from reporting a pass.
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, message, cycle, $time);
+    failed = 1'b1;
+    $finish(0);
+  endfunction
+
+  function automatic string decode(logic [95:0] record);
+    return $sformatf("seed_channel %0d seed_tick %0d cells %0d charge %0d generations %0d peak_width %0d branches %0d shower %0d wide %0d spread %0d branched %0d gen_limit %0d overflow %0d reserved 0x%0h",
+      record[6:0], record[13:7], record[27:14], record[49:28], record[57:50], record[67:58],
+      record[75:68], record[76], record[77], record[78], record[79], record[80], record[81], record[95:82]);
+  endfunction
+
+  // Cycle count and watchdog
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= CYCLE_LIMIT)
+      fail($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
+    if (cycle - progress_cycle > IDLE_LIMIT)
+      fail($sformatf("watchdog: no transfer, record or APB access for %0d cycles, at item %0d of %0d with %0d records taken, hit_valid %0d hit_ready %0d rec_valid %0d",
+                     IDLE_LIMIT, current_item, stim_count, pass_records, hit_valid, hit_ready, rec_valid));
+  end
+
+  // Reset edge counts
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges <= 0;
+      if (core_high_edges < 1000)
+        core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      apb_low_edges <= apb_low_edges + 1;
+      apb_high_edges <= 0;
+    end else begin
+      apb_low_edges <= 0;
+      if (apb_high_edges < 1000)
+        apb_high_edges <= apb_high_edges + 1;
+    end
+  end
+
+  // Outputs are judged only once a reset has acted: from the third edge after assertion
+  // until the second edge after release the block must hold its handshakes low.
+  function automatic bit core_held();
+    return (rst_n !== 1'b1 && core_low_edges >= 3) || (rst_n === 1'b1 && core_high_edges <= 2);
+  endfunction
+
+  function automatic bit apb_held();
+    return (presetn !== 1'b1 && apb_low_edges >= 3) || (presetn === 1'b1 && apb_high_edges <= 2);
+  endfunction
+
+  // Record side and clk-domain output checks
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1 && core_low_edges >= 3)
+      core_judged = 1'b1;
+
+    if (hold_ready_low)
+      rec_ready = 1'b0;
+    else if (random_ready)
+      rec_ready = ($urandom_range(3) != 0);
+    else
+      rec_ready = 1'b1;
+
+    if (core_judged) begin
+      if ($isunknown(hit_ready) || $isunknown(rec_valid))
+        fail("hit_ready or rec_valid is unknown after reset");
+      if (core_held()) begin
+        if (hit_ready !== 1'b0)
+          fail("hit_ready high while rst_n is in force");
+        if (rec_valid !== 1'b0)
+          fail("rec_valid high while rst_n is in force");
+        offer_waiting = 1'b0;
+      end else begin
+        if (offer_waiting) begin
+          if (rec_valid !== 1'b1)
+            fail("rec_valid fell before the record was taken");
+          if (rec_data !== offer_data)
+            fail($sformatf("rec_data changed while waiting for rec_ready: was %h, now %h", offer_data, rec_data));
+        end
+        if (rec_valid === 1'b1) begin
+          if ($isunknown(rec_data))
+            fail("rec_data is unknown while rec_valid is high");
+          if (!offer_waiting)
+            offer_start = cycle;
+          if (rec_ready)
+            take_record(rec_data, offer_start);
+        end
+        offer_waiting = (rec_valid === 1'b1) && !rec_ready;
+        offer_data = rec_data;
+      end
+    end
+  end
+
+  // APB-domain output checks
+  always @(negedge pclk) begin
+    if (presetn !== 1'b1 && apb_low_edges >= 3)
+      apb_judged = 1'b1;
+    if (apb_judged) begin
+      if ($isunknown(pready))
+        fail("pready is unknown after reset");
+      if (apb_held() && pready !== 1'b0)
+        fail("pready high while presetn is in force");
+    end
+  end
+
+  // Check one record as it is taken
+  task automatic take_record(input logic [95:0] record, input int offered);
+    int index;
+    bit found;
+
+    progress_cycle = cycle;
+    if (record[95:82] != 0)
+      fail($sformatf("record %0d has reserved bits set: %s", pass_records, decode(record)));
+    if (record[76] != (record[77] | record[78] | record[79]))
+      fail($sformatf("record %0d has shower unequal to wide, spread or branched: %s", pass_records, decode(record)));
+    if (record[27:14] == 0 || record[57:50] == 0 || record[67:58] == 0)
+      fail($sformatf("record %0d has an empty region: %s", pass_records, decode(record)));
+
+    // Match the seed against the seed-level hits still in the list
+    found = 1'b0;
+    for (index = seed_pointer; index < seed_count; index++) begin
+      if (seed_channel[index % SEED_DEPTH] == record[6:0] && seed_number[index % SEED_DEPTH][6:0] == record[13:7]) begin
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("record %0d has a seed that is no seed-level hit waiting in the list: %s", pass_records, decode(record)));
+      return;
+    end
+    seed_pointer = index + 1;
+
+    if (pass_records < RECORD_DEPTH) begin
+      record_offer_cycle[pass_records] = offered;
+      record_seed_number[pass_records] = seed_number[index % SEED_DEPTH];
+      record_value[pass_records] = record;
+      record_bypass_off[pass_records] = mirror_ctrl[0];
+      record_ahead[pass_records] = int'(mirror_window[14:8]);
+    end
+
+    if (compare_enabled) begin
+      if (compare_index >= expect_count) begin
+        fail($sformatf("extra record %0d beyond the %0d expected: %s", compare_index, expect_count, decode(record)));
+        return;
+      end
+      if (record !== expected[compare_index]) begin
+        $display("[tb] record %0d mismatch", compare_index);
+        $display("[tb]   expected %h  %s", expected[compare_index], decode(expected[compare_index]));
+        $display("[tb]   got      %h  %s", record, decode(record));
+        fail($sformatf("record %0d differs from the expected one", compare_index));
+      end
+      compare_index++;
+    end
+    pass_records++;
+  endtask
+
+  // Ingest mirror, from the hit rules of the interface
+  function automatic void close_tick(int number);
+    closed_cycle[number % TICK_DEPTH] = cycle;
+  endfunction
+
+  function automatic void open_tick(int number, logic [6:0] slot);
+    open_tick_number = number;
+    open_slot = slot;
+    open_pending = 1'b0;
+    last_channel = -1;
+    ingest_seed_thr = mirror_thresh[7:0];
+  endfunction
+
+  function automatic void mirror_transfer(logic [6:0] channel, logic [6:0] tick, logic [7:0] charge, logic last);
+    int distance;
+
+    transfers_taken++;
+    case (ingest_state)
+      INGEST_RESET:
+        return;
+      INGEST_DISCARD: begin
+        if (last)
+          ingest_state = INGEST_FIRST;
+        return;
+      end
+      INGEST_FIRST: begin
+        open_tick(0, tick);
+        ingest_state = INGEST_OPEN;
+      end
+      default: ;
+    endcase
+
+    distance = int'(7'(tick - open_slot));
+    if (distance >= 64) begin
+      hit_drops_expected++;
+      return;
+    end
+    if (distance > 0) begin
+      for (int step = 0; step < distance; step++)
+        close_tick(open_tick_number + step);
+      open_tick(open_tick_number + distance, tick);
+    end else if (open_pending) begin
+      open_tick(open_tick_number, tick);
+    end
+
+    if (charge != 0) begin
+      if (int'(channel) > last_channel) begin
+        last_channel = int'(channel);
+        if (charge > ingest_seed_thr) begin
+          seed_channel[seed_count % SEED_DEPTH] = channel;
+          seed_number[seed_count % SEED_DEPTH] = open_tick_number;
+          seed_count++;
+        end
+      end else begin
+        hit_drops_expected++;
+      end
+    end
+
+    if (last) begin
+      close_tick(open_tick_number);
+      open_tick_number++;
+      open_slot = open_slot + 7'd1;
+      open_pending = 1'b1;
+    end
+  endfunction
+
+  // Start a pass after a release of rst_n
+  function automatic void restart_core_mirror();
+    ingest_state = INGEST_DISCARD;
+    open_tick_number = 0;
+    open_pending = 1'b0;
+    last_channel = -1;
+    hit_drops_expected = 0;
+    seed_count = 0;
+    seed_pointer = 0;
+    pass_records = 0;
+    marker_records = 0;
+    compare_index = 0;
+    compare_enabled = !case_has_compare_marker;
+    window_ticks = 0;
+    window_waits = 0;
+    window_started = 1'b0;
+    window_stopped = 1'b0;
+  endfunction
+
+  // Register rules
+  function automatic bit address_mapped(logic [11:0] address);
+    case (address[11:2])
+      10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00B:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit write_refused(logic [11:0] address, logic [31:0] data);
+    case (address[11:2])
+      10'h001, 10'h002, 10'h004, 10'h005:
+        return 1'b0;
+      10'h003:
+        return (int'(data[6:0]) + int'(data[14:8]) > 96) || (data[23:16] == 0);
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void mirror_write(logic [11:0] address, logic [31:0] data);
+    case (address[11:2])
+      10'h001: mirror_ctrl = data & CTRL_MASK;
+      10'h002: mirror_thresh = data & THRESH_MASK;
+      10'h003: mirror_window = data & WINDOW_MASK;
+      10'h004: mirror_class = data & CLASS_MASK;
+      10'h005: mirror_spread = data & SPREAD_MASK;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void mirror_reset_registers();
+    mirror_ctrl = CTRL_RESET;
+    mirror_thresh = THRESH_RESET;
+    mirror_window = WINDOW_RESET;
+    mirror_class = CLASS_RESET;
+    mirror_spread = SPREAD_RESET;
+  endfunction
+
+  function automatic logic [31:0] mirror_read(logic [11:0] address);
+    case (address[11:2])
+      10'h000: return ID_VALUE;
+      10'h001: return mirror_ctrl;
+      10'h002: return mirror_thresh;
+      10'h003: return mirror_window;
+      10'h004: return mirror_class;
+      10'h005: return mirror_spread;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // APB3 master, driven on the falling edge of pclk. Wait states are allowed only
+  // just after presetn has been released, where the block may still hold pready low.
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, input bit at_edge = 1'b0);
+    int waits;
+
+    while (apb_lock)
+      @(negedge pclk);
+    apb_lock = 1'b1;
+    if (!at_edge)
+      @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : $urandom;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    while (pready !== 1'b1) begin
+      if (waits >= APB_WAIT_LIMIT)
+        fail($sformatf("APB %s of 0x%03h got no pready in %0d cycles", write ? "write" : "read", address, waits));
+      waits++;
+      @(negedge pclk);
+    end
+    if (waits != 0 && apb_high_edges > 8)
+      fail($sformatf("APB %s of 0x%03h took %0d wait states", write ? "write" : "read", address, waits));
+    if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
+      fail($sformatf("APB %s of 0x%03h returned unknown pslverr or prdata", write ? "write" : "read", address));
+    read_data = prdata;
+    error = pslverr;
+    progress_cycle = cycle;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'($urandom);
+    apb_lock = 1'b0;
+  endtask
+
+  // Write a register and check the response against the register rules
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data, input bit at_edge = 1'b0);
+    logic [31:0] read_data;
+    logic error;
+    bit refused;
+
+    refused = write_refused(address, data);
+    apb_transfer(1'b1, address, data, read_data, error, at_edge);
+    if (error !== refused)
+      fail($sformatf("write of 0x%08h to 0x%03h gave pslverr %0d, expected %0d", data, address, error, refused));
+    if (!refused)
+      mirror_write(address, data);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value, input bit at_edge = 1'b0);
+    logic error;
+    bit refused;
+
+    refused = !address_mapped(address);
+    apb_transfer(1'b0, address, 32'h0, value, error, at_edge);
+    if (error !== refused)
+      fail($sformatf("read of 0x%03h gave pslverr %0d, expected %0d", address, error, refused));
+    if (refused && value !== 32'h0)
+      fail($sformatf("read of unmapped 0x%03h gave 0x%08h, expected 0", address, value));
+  endtask
+
+  // Read a register and compare it with the mirror
+  task automatic register_check(input logic [11:0] address, input bit at_edge = 1'b0);
+    logic [31:0] value;
+
+    register_read(address, value, at_edge);
+    if (value !== mirror_read(address))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, value, mirror_read(address)));
+  endtask
+
+  task automatic check_configuration();
+    register_check(ADDR_ID);
+    register_check(ADDR_CTRL);
+    register_check(ADDR_THRESH);
+    register_check(ADDR_WINDOW);
+    register_check(ADDR_CLASS);
+    register_check(ADDR_SPREAD);
+  endtask
+
+  task automatic settle_configuration();
+    repeat (16) @(negedge pclk);
+    repeat (16) @(negedge clk);
+  endtask
+
+  // Load the case files
+  task automatic load_case();
+    string stim_path;
+    string expect_path;
+    string count_path;
+    int handle;
+
+    stim_path = {case_dir, "/", case_name, ".stim"};
+    expect_path = {case_dir, "/", case_name, ".exp"};
+    count_path = {case_dir, "/", case_name, ".cnt"};
+    handle = $fopen(stim_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", stim_path));
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(expect_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", expect_path));
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(count_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", count_path));
+      return;
+    end
+    $fclose(handle);
+
+    for (int index = 0; index < STIM_DEPTH; index++)
+      stim[index] = '0;
+    for (int index = 0; index < EXPECT_DEPTH; index++)
+      expected[index] = '0;
+    case_counts = '{32'hx, 32'hx, 32'hx};
+    $readmemh(stim_path, stim);
+    $readmemh(expect_path, expected);
+    $readmemh(count_path, case_counts);
+    if ($isunknown(case_counts[0]) || $isunknown(case_counts[1]) || $isunknown(case_counts[2])) begin
+      fail($sformatf("%s does not hold three counts", count_path));
+      return;
+    end
+
+    stim_count = -1;
+    for (int index = 0; index < STIM_DEPTH; index++) begin
+      if (stim[index][63:56] == KIND_END) begin
+        stim_count = index;
+        break;
+      end
+      if (stim[index][63:56] == KIND_MARKER && stim[index][31:0] == 1)
+        case_has_compare_marker = 1'b1;
+      if (!(stim[index][63:56] inside {KIND_HIT, KIND_IDLE, KIND_WRITE, KIND_WAIT, KIND_MARKER})) begin
+        fail($sformatf("%s line %0d has unknown kind %02h", stim_path, index, stim[index][63:56]));
+        return;
+      end
+    end
+    if (stim_count < 0) begin
+      fail($sformatf("%s has no end item", stim_path));
+      return;
+    end
+
+    expect_count = -1;
+    for (int index = 0; index < EXPECT_DEPTH; index++) begin
+      if (expected[index] === EXPECT_END) begin
+        expect_count = index;
+        break;
+      end
+      if ($isunknown(expected[index])) begin
+        fail($sformatf("%s line %0d is not a record", expect_path, index));
+        return;
+      end
+    end
+    if (expect_count < 0) begin
+      fail($sformatf("%s has no end line", expect_path));
+      return;
+    end
+    $display("[tb] case %s: %0d items, %0d expected records, counts %h %h %h", case_name, stim_count, expect_count,
+             case_counts[0], case_counts[1], case_counts[2]);
+    if (case_has_compare_marker)
+      $display("[tb] records are compared from marker 1");
+  endtask
+
+  // Hit source: the transfer is held until the block takes it
+  task automatic hit_idle_values();
+    hit_valid = 1'b0;
+    hit_channel = 7'($urandom);
+    hit_tick = 7'($urandom);
+    hit_charge = 8'($urandom);
+    hit_last = 1'($urandom);
+  endtask
+
+  task automatic hit_offer(input logic [63:0] item);
+    hit_valid = 1'b1;
+    hit_channel = item[6:0];
+    hit_tick = item[14:8];
+    hit_charge = item[23:16];
+    hit_last = item[24];
+  endtask
+
+  task automatic hit_send(input logic [63:0] item);
+    // Start only in the low phase of clk so that the offer spans a rising edge
+    if (clk !== 1'b0)
+      @(negedge clk);
+    hit_offer(item);
+    while (hit_ready !== 1'b1) begin
+      if (window_started && !window_stopped)
+        window_waits++;
+      @(negedge clk);
+    end
+    mirror_transfer(item[6:0], item[14:8], item[23:16], item[24]);
+    if (window_started && !window_stopped) begin
+      window_last_transfer = cycle;
+      if (item[24])
+        window_ticks++;
+    end
+    progress_cycle = cycle;
+    @(negedge clk);
+    hit_idle_values();
+  endtask
+
+  // Play case items from first until the end, an item index or a record count
+  task automatic play_case(input int first, input int stop_item, input int stop_records, input bit aligned,
+                           output int stopped_at);
+    logic [63:0] item;
+    logic [31:0] value;
+
+    if (!aligned)
+      @(negedge clk);
+    stopped_at = -1;
+    for (int index = first; index < stim_count; index++) begin
+      if (index == stop_item || (stop_records > 0 && pass_records >= stop_records)) begin
+        stopped_at = index;
+        return;
+      end
+      item = stim[index];
+      current_item = index;
+      case (item[63:56])
+        KIND_HIT:
+          hit_send(item);
+        KIND_IDLE: begin
+          hit_idle_values();
+          for (int count = 0; count < int'(item[31:0]); count++) begin
+            progress_cycle = cycle;
+            @(negedge clk);
+          end
+        end
+        KIND_WRITE: begin
+          register_write(item[43:32], item[31:0]);
+          settle_configuration();
+        end
+        KIND_WAIT: begin
+          while (pass_records - marker_records < int'(item[31:0]))
+            @(negedge clk);
+        end
+        KIND_MARKER: begin
+          value = item[31:0];
+          if (value == 1 && !compare_enabled) begin
+            wait_records_quiet();
+            $display("[tb] marker 1 at item %0d: %0d records taken so far, comparing from here", index, pass_records);
+            compare_enabled = 1'b1;
+            compare_index = 0;
+            marker_records = pass_records;
+          end else if (value == 2) begin
+            window_started = 1'b1;
+            window_start_cycle = cycle;
+            $display("[tb] marker 2 at item %0d, tick %0d", index, open_tick_number);
+          end else if (value == 3) begin
+            window_stopped = 1'b1;
+            window_stop_cycle = cycle;
+            $display("[tb] marker 3 at item %0d, tick %0d", index, open_tick_number);
+          end
+        end
+        default:
+          fail($sformatf("item %0d has unknown kind %02h", index, item[63:56]));
+      endcase
+    end
+  endtask
+
+  // Let records that are already on their way leave before comparing starts
+  task automatic wait_records_quiet();
+    int quiet;
+
+    quiet = 0;
+    while (quiet < 64) begin
+      @(negedge clk);
+      progress_cycle = cycle;
+      quiet = (rec_valid === 1'b1) ? 0 : quiet + 1;
+    end
+  endtask
+
+  // Wait for every expected record, then check that no further one comes
+  task automatic drain_records();
+    while (compare_index < expect_count)
+      @(negedge clk);
+    repeat (500) begin
+      @(negedge clk);
+      progress_cycle = cycle;
+    end
+    if (compare_index != expect_count)
+      fail($sformatf("%0d records compared, %0d expected", compare_index, expect_count));
+    $display("[tb] all %0d expected records received and matched", expect_count);
+  endtask
+
+  // Counters and status after the case
+  task automatic check_counters(output logic [31:0] drops, output logic [31:0] records, output logic [31:0] stalls);
+    logic [31:0] status;
+    int hit_drops;
+
+    settle_configuration();
+    settle_configuration();
+    register_read(ADDR_STATUS, status);
+    register_read(ADDR_DROPS, drops);
+    register_read(ADDR_RECORDS, records);
+    register_read(ADDR_STALLS, stalls);
+    $display("[tb] STATUS 0x%08h  DROPS 0x%08h  RECORDS 0x%08h  STALLS 0x%08h", status, drops, records, stalls);
+    if (status !== 32'h0000_0001)
+      fail($sformatf("STATUS reads 0x%08h after the case, expected CONFIGURED and not BUSY", status));
+    hit_drops = (hit_drops_expected > 32'hFFFF) ? 32'hFFFF : hit_drops_expected;
+    if (case_counts[0] != COUNT_UNKNOWN && case_counts[0] != 32'(hit_drops))
+      fail($sformatf("the hit rules give %0d hit drops, the case file %0d", hit_drops, case_counts[0]));
+    if (drops[15:0] !== hit_drops[15:0])
+      fail($sformatf("HIT_DROPS reads %0d, expected %0d", drops[15:0], hit_drops));
+    if (case_counts[1] != COUNT_UNKNOWN && 32'(drops[31:16]) != case_counts[1])
+      fail($sformatf("SEED_DROPS reads %0d, expected %0d", drops[31:16], case_counts[1]));
+    if (case_counts[2] != COUNT_UNKNOWN && 32'(pass_records) != case_counts[2])
+      fail($sformatf("%0d records taken, the case has %0d", pass_records, case_counts[2]));
+    if (records[15:0] !== pass_records[15:0])
+      fail($sformatf("RECORDS counts %0d records sent, %0d were taken", records[15:0], pass_records));
+    check_configuration();
+  endtask
+
+  // Throughput: cycles between markers 2 and 3 over the hit_last transfers between them
+  task automatic report_tick_cycles(input string figure);
+    if (!window_started || !window_stopped) begin
+      fail("the case has no throughput window (markers 2 and 3)");
+      return;
+    end
+    if (window_ticks == 0) begin
+      fail("the throughput window holds no tick");
+      return;
+    end
+    $display("[tb] throughput window: %0d cycles, %0d ticks, %0d cycles with hit_ready low on an offer, last transfer %0d cycles before marker 3",
+             window_stop_cycle - window_start_cycle, window_ticks, window_waits, window_stop_cycle - window_last_transfer);
+    $display("FIGURE %s %0.2f", figure, real'(window_stop_cycle - window_start_cycle) / real'(window_ticks));
+  endtask
+
+  // Loop cycles: the growth of record latency per generation, from the release of the seed
+  // to the offer of the record, fitted over thin regions of one shape. Regions of one shape
+  // share the seed's channel position in its word. The figure is taken through the queue
+  // (BYPASS_OFF set), and the fits with the bypass are printed beside it.
+  task automatic report_loop_cycles();
+    real longest;
+    int groups;
+
+    longest = 0.0;
+    groups = 0;
+    for (int bypass_off = 1; bypass_off >= 0; bypass_off--) begin
+      for (int position = 0; position < 4; position++) begin
+        real sum_g;
+        real sum_l;
+        real sum_gg;
+        real sum_gl;
+        real slope;
+        int count;
+        int shortest;
+        int tallest;
+
+        sum_g = 0.0;
+        sum_l = 0.0;
+        sum_gg = 0.0;
+        sum_gl = 0.0;
+        count = 0;
+        shortest = 256;
+        tallest = 0;
+        for (int index = 0; index < pass_records && index < RECORD_DEPTH; index++) begin
+          logic [95:0] record;
+          int generations;
+          int latency;
+
+          record = record_value[index];
+          if (int'(record_bypass_off[index]) != bypass_off || int'(record[1:0]) != position)
+            continue;
+          if (int'(record[27:14]) != int'(record[57:50]) || record[67:58] != 10'd1 || record[81:76] != 6'd0)
+            continue;
+          generations = int'(record[57:50]);
+          latency = record_offer_cycle[index] - closed_cycle[(record_seed_number[index] + record_ahead[index]) % TICK_DEPTH];
+          $display("[tb] thin region %0d, BYPASS_OFF %0d, seed channel %0d: %0d generations, %0d cycles from release to record",
+                   index, bypass_off, record[6:0], generations, latency);
+          sum_g += real'(generations);
+          sum_l += real'(latency);
+          sum_gg += real'(generations) * real'(generations);
+          sum_gl += real'(generations) * real'(latency);
+          count++;
+          if (generations < shortest)
+            shortest = generations;
+          if (generations > tallest)
+            tallest = generations;
+        end
+        if (count < 2 || tallest - shortest < 4)
+          continue;
+        slope = (real'(count) * sum_gl - sum_g * sum_l) / (real'(count) * sum_gg - sum_g * sum_g);
+        $display("[tb] BYPASS_OFF %0d, seeds at word position %0d: %0d regions of %0d to %0d generations, %0.2f cycles a generation",
+                 bypass_off, position, count, shortest, tallest, slope);
+        if (bypass_off == 1) begin
+          groups++;
+          if (slope > longest)
+            longest = slope;
+        end
+      end
+    end
+    if (groups == 0) begin
+      fail("no thin regions of different length were grown with BYPASS_OFF set");
+      return;
+    end
+    $display("FIGURE loop_cycles %0.2f", longest);
+  endtask
+
+  // Resets
+  task automatic power_up_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    hit_idle_values();
+    $display("[tb] reset: rst_n and presetn asserted from power-up");
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge pclk);
+    restart_core_mirror();
+    mirror_reset_registers();
+    $display("[tb] reset: released");
+  endtask
+
+  task automatic pulse_presetn_alone();
+    while (apb_lock)
+      @(negedge pclk);
+    apb_lock = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    $display("[tb] reset: presetn alone asserted for 4 pclk cycles at cycle %0d", cycle);
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    mirror_reset_registers();
+    apb_lock = 1'b0;
+    register_check(ADDR_THRESH, 1'b1);
+    $display("[tb] reset: presetn released, first access read THRESH 0x%08h", mirror_thresh);
+    check_configuration();
+  endtask
+
+  task automatic assert_both_resets();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    mirror_reset_registers();
+    ingest_state = INGEST_RESET;
+    compare_enabled = 1'b0;
+  endtask
+
+  // Release both resets on a common 200 ns grid, where the clk and pclk phases repeat,
+  // so that every pass after such a release sees the same handshake timing.
+  real release_time = 0.0;
+
+  task automatic release_both_resets_on_grid();
+    real now;
+    real release_at;
+
+    now = $realtime;
+    release_at = $floor(now / 200.0) * 200.0 + 200.0 + 2.0;
+    #(release_at - now);
+    release_time = release_at;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    restart_core_mirror();
+    @(negedge clk);
+  endtask
+
+  // Runs
+  task automatic run_case_plain();
+    int stopped;
+    logic [31:0] drops;
+    logic [31:0] records;
+    logic [31:0] stalls;
+
+    power_up_reset();
+    $display("[tb] phase: register reset values");
+    check_configuration();
+    register_check(ADDR_DROPS);
+    register_check(ADDR_RECORDS);
+    register_check(ADDR_STALLS);
+
+    if (test_name == "config")
+      register_map_sweep();
+
+    if (test_name == "backpressure")
+      fork
+        backpressure_hold();
+      join_none
+
+    $display("[tb] phase: play case %s", case_name);
+    play_case(0, -1, 0, 1'b0, stopped);
+    $display("[tb] phase: drain records");
+    drain_records();
+    $display("[tb] phase: counters");
+    check_counters(drops, records, stalls);
+
+    if (test_name == "workload") begin
+      report_tick_cycles("tick_cycles");
+      $display("FIGURE stall_cycles %0d", stalls);
+      $display("FIGURE seed_list_peak %0d", records[31:16]);
+    end
+    if (test_name == "stress")
+      report_tick_cycles("stress_tick_cycles");
+    if (test_name == "track")
+      report_loop_cycles();
+    if (test_name == "overflow") begin
+      if (stalls == 0)
+        fail("STALLS is 0 after the window-stall part of the case");
+      if (drops[31:16] == 0)
+        fail("SEED_DROPS is 0 after the seed-list overflow part of the case");
+    end
+    if (test_name == "errors" && drops[15:0] == 0)
+      fail("HIT_DROPS is 0 after the input errors of the case");
+  endtask
+
+  // Hold rec_ready low from the start of the case for more than 128 ticks
+  task automatic backpressure_hold();
+    int start_tick;
+
+    hold_ready_low = 1'b1;
+    while (ingest_state != INGEST_OPEN)
+      @(negedge clk);
+    start_tick = open_tick_number;
+    $display("[tb] backpressure: rec_ready held low from tick %0d", start_tick);
+    while (open_tick_number - start_tick <= 130) begin
+      if (compare_enabled)
+        fail("marker 1 reached before rec_ready had been low for 128 ticks");
+      @(negedge clk);
+    end
+
+    // Check BUSY while a record waits
+    if (rec_valid === 1'b1) begin
+      logic [31:0] status;
+
+      register_read(ADDR_STATUS, status);
+      if (status !== 32'h0000_0003)
+        fail($sformatf("STATUS reads 0x%08h while a record waits, expected CONFIGURED and BUSY", status));
+      $display("[tb] backpressure: STATUS 0x%08h with a record waiting", status);
+      @(negedge clk);
+    end
+    hold_ready_low = 1'b0;
+    $display("[tb] backpressure: rec_ready released at tick %0d, %0d records taken before", open_tick_number, pass_records);
+  endtask
+
+  // Register map: reset values, read and write, pslverr and WINDOW validity
+  task automatic register_map_sweep();
+    logic [31:0] value;
+    logic [11:0] unmapped [0:5];
+    logic [31:0] patterns [0:3];
+
+    $display("[tb] phase: register map");
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+
+    // Ignore address bits 1:0
+    for (int offset = 1; offset < 4; offset++) begin
+      register_read(ADDR_ID | 12'(offset), value);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID at byte address 0x%03h reads 0x%08h", offset, value));
+    end
+
+    // Write patterns to every read-write register
+    foreach (patterns[index]) begin
+      register_write(ADDR_CTRL, patterns[index]);
+      register_write(ADDR_THRESH, patterns[index]);
+      register_write(ADDR_CLASS, patterns[index]);
+      register_write(ADDR_SPREAD, patterns[index]);
+      register_write(ADDR_WINDOW, patterns[index]);
+      check_configuration();
+    end
+
+    // Check WINDOW limits
+    register_write(ADDR_WINDOW, 32'h0001_0060);
+    register_check(ADDR_WINDOW);
+    register_write(ADDR_WINDOW, 32'h00FF_6000);
+    register_check(ADDR_WINDOW);
+    register_write(ADDR_WINDOW, 32'h0010_3031);
+    register_check(ADDR_WINDOW);
+    register_write(ADDR_WINDOW, 32'h0010_0061);
+    register_check(ADDR_WINDOW);
+    register_write(ADDR_WINDOW, 32'h0000_1010);
+    register_check(ADDR_WINDOW);
+    register_write(ADDR_WINDOW, 32'hC320_8A8B);
+    register_check(ADDR_WINDOW);
+    register_write(12'h00F, 32'h0040_2020);
+    register_check(ADDR_WINDOW);
+
+    // Refuse writes to read-only registers
+    register_write(ADDR_ID, 32'h0000_0000);
+    register_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    register_write(ADDR_DROPS, 32'hFFFF_FFFF);
+    register_write(ADDR_RECORDS, 32'hFFFF_FFFF);
+    register_write(ADDR_STALLS, 32'hFFFF_FFFF);
+    register_check(ADDR_ID);
+    register_check(ADDR_DROPS);
+    register_check(ADDR_RECORDS);
+    register_check(ADDR_STALLS);
+
+    // Refuse unmapped addresses
+    foreach (unmapped[index]) begin
+      register_write(unmapped[index], 32'hFFFF_FFFF);
+      register_read(unmapped[index], value);
+    end
+    check_configuration();
+
+    // Restore reset values, two writes of one register back to back
+    register_write(ADDR_THRESH, 32'h0000_1234);
+    register_write(ADDR_THRESH, THRESH_RESET);
+    register_write(ADDR_WINDOW, 32'h0008_0808);
+    register_write(ADDR_WINDOW, WINDOW_RESET);
+    register_write(ADDR_CTRL, CTRL_RESET);
+    register_write(ADDR_CLASS, CLASS_RESET);
+    register_write(ADDR_SPREAD, SPREAD_RESET);
+    settle_configuration();
+    check_configuration();
+  endtask
+
+  // rst_n alone and presetn alone in mid-traffic, then a replay after rst_n
+  task automatic run_reset_alone();
+    int presetn_item;
+    int rst_item;
+    int stopped;
+    logic [31:0] drops;
+    logic [31:0] records;
+    logic [31:0] stalls;
+
+    if (stim[0][63:56] != KIND_HIT || !stim[0][24])
+      fail("the case must begin with a transfer that carries hit_last");
+    power_up_reset();
+    check_configuration();
+    register_write(ADDR_CTRL, 32'h1);
+    settle_configuration();
+
+    presetn_item = stim_count / 3;
+    rst_item = (2 * stim_count) / 3;
+    while (rst_item < stim_count && stim[rst_item][63:56] != KIND_HIT)
+      rst_item++;
+    if (rst_item >= stim_count)
+      fail("the case has no transfer after two thirds of its items");
+
+    $display("[tb] phase: first pass up to item %0d", presetn_item);
+    play_case(0, presetn_item, 0, 1'b0, stopped);
+    fork
+      pulse_presetn_alone();
+    join_none
+    $display("[tb] phase: first pass with presetn alone, up to item %0d", rst_item);
+    play_case(presetn_item, rst_item, 0, 1'b1, stopped);
+    while (apb_lock)
+      @(negedge clk);
+    register_write(ADDR_CTRL, 32'h1);
+    settle_configuration();
+    @(negedge clk);
+
+    // Assert rst_n alone with a transfer on offer
+    $display("[tb] reset: rst_n alone asserted for 4 clk cycles at cycle %0d, %0d records taken", cycle, pass_records);
+    hit_offer(stim[rst_item]);
+    rst_n = 1'b0;
+    ingest_state = INGEST_RESET;
+    compare_enabled = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    restart_core_mirror();
+    $display("[tb] reset: rst_n released, case replayed from its start");
+    play_case(0, -1, 0, 1'b1, stopped);
+    drain_records();
+    check_counters(drops, records, stalls);
+  endtask
+
+  // Both resets: from a random start, then swept over the configuration handshake
+  localparam real SWEEP_SPAN_NS = 840.0;
+  localparam real SWEEP_STEP_NS = 12.1;
+  localparam int SWEEP_RECORDS = 2;
+
+  task automatic run_reset_both();
+    int stopped;
+    int steps;
+    real written;
+    logic [31:0] drops;
+    logic [31:0] records;
+    logic [31:0] stalls;
+
+    if (stim[0][63:56] != KIND_HIT || !stim[0][24])
+      fail("the case must begin with a transfer that carries hit_last");
+
+    // Start from an unknown state under random inputs
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    $display("[tb] phase: random start state");
+    repeat (64) begin
+      @(negedge clk);
+      hit_valid = 1'($urandom);
+      hit_channel = 7'($urandom);
+      hit_tick = 7'($urandom);
+      hit_charge = 8'($urandom);
+      hit_last = 1'($urandom);
+      psel = 1'($urandom);
+      penable = 1'($urandom);
+      pwrite = 1'($urandom);
+      paddr = 12'($urandom);
+      pwdata = $urandom;
+    end
+    hit_idle_values();
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    assert_both_resets();
+    #(210.0);
+    release_both_resets_on_grid();
+    repeat (4) @(negedge pclk);
+    check_configuration();
+
+    steps = int'(SWEEP_SPAN_NS / SWEEP_STEP_NS) + 1;
+    $display("[tb] phase: %0d resets swept over %0.0f ns after a configuration write", steps, SWEEP_SPAN_NS);
+    for (int step = 0; step < steps; step++) begin
+      play_case(0, -1, SWEEP_RECORDS, 1'b1, stopped);
+      compare_enabled = 1'b0;
+      if (stopped < 0)
+        fail("the case ended before the sweep had its records");
+      hit_idle_values();
+      check_configuration();
+
+      // Write a configuration that changes every record
+      register_write(ADDR_CTRL, 32'h0000_0001);
+      register_write(ADDR_THRESH, 32'h0000_FF30);
+      register_write(ADDR_SPREAD, 32'h0000_0000);
+      register_write(ADDR_WINDOW, 32'h0001_1010);
+      register_write(ADDR_CLASS, 32'h0000_0001);
+      written = $realtime - release_time;
+      #(step * SWEEP_STEP_NS);
+      assert_both_resets();
+      if (step % 10 == 0)
+        $display("[tb] reset: both asserted %0.1f ns after the write, which ended %0.1f ns after the release, step %0d",
+                 step * SWEEP_STEP_NS, written, step);
+      #(210.0);
+      release_both_resets_on_grid();
+    end
+
+    $display("[tb] phase: full case after both resets");
+    repeat (4) @(negedge pclk);
+    check_configuration();
+    play_case(0, -1, 0, 1'b0, stopped);
+    drain_records();
+    check_counters(drops, records, stalls);
+  endtask
+
+  function automatic bit known_test(string name);
+    string names [0:11];
+
+    names = '{"workload", "stress", "track", "thresholds", "edges", "lanes", "overflow", "errors",
+              "config", "backpressure", "reset_alone", "reset_both"};
+    foreach (names[index])
+      if (names[index] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Main
+  initial begin
+    hit_idle_values();
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 12.5;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    case_name = test_name;
+    if (test_name == "reset_alone" || test_name == "reset_both")
+      case_name = "resets";
+    random_ready = (test_name == "thresholds" || test_name == "errors" || test_name == "config");
+    $display("[tb] test %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, clk_period, PCLK_PERIOD);
+    if (!known_test(test_name))
+      fail($sformatf("unknown test %s", test_name));
+
+    load_case();
+    if (failed)
+      $finish(0);
+    else if (test_name == "reset_alone")
+      run_reset_alone();
+    else if (test_name == "reset_both")
+      run_reset_both();
+    else
+      run_case_plain();
+
+    if (!failed) begin
+      $display("[tb] %0d cycles, %0d transfers taken", cycle, transfers_taken);
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  end
+
+endmodule
