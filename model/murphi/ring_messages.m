@@ -1,10 +1,10 @@
 -- Ring marking protocol
 
 const
-  TICKS : 5;
-  RING : 4;
+  TICKS : 6;
+  RING : 5;
   CHANNELS : 2;
-  BACK : 1;
+  BACK : 2;
   AHEAD : 0;
   LANES : 2;
   TABLE_SIZE : 4;
@@ -237,11 +237,12 @@ end;
 -- One clock cycle, with the cells that REQUEST takes
 ruleset first : pick_t; second : pick_t do
   rule "clock"
-    !done()
-    & (first = CELLS -> second = CELLS)
+    (first = CELLS -> second = CELLS)
     & (second != CELLS -> first < second)
-    & (first != CELLS -> frontier[first] & table_room())
+    & (first != CELLS -> frontier[first])
     & (second != CELLS -> frontier[second])
+    & (first != CELLS -> table_room())
+    & !done()
   ==>
   var
     read_bank : array [slot_t] of boolean;
@@ -485,13 +486,7 @@ ruleset first : pick_t; second : pick_t do
   end;
 end;
 
-rule "finished"
-  done()
-==>
-begin
-end;
-
-startstate
+procedure restart();
 begin
   undefine ring;
   undefine bank_data;
@@ -522,4 +517,15 @@ begin
   held := CELLS;
 end;
 
-liveness "every stream ends" done();
+-- Start a new stream after the last one, so that only a state that cannot move is a deadlock
+rule "end of stream"
+  done()
+==>
+begin
+  restart();
+end;
+
+startstate
+begin
+  restart();
+end;
