@@ -517,6 +517,27 @@ def case_lanes():
         case.emit_map(cells, 12)
         case.flush()
 
+    # two seeds in one word: the region of the first claims the second while its check reads the word
+    cells = {}
+    for word in (2, 9, 20):
+        put(cells, 1, 4 * word + 1, 90)
+        put(cells, 1, 4 * word + 2, 90)
+    case.emit_map(cells, 4)
+    case.flush()
+
+    # a younger cell shares the first read of an edge cell and reaches its neighbour a cycle before the edge
+    # cell's second request, so the queue order must still follow the edge cell
+    cells = {}
+    for word in (3, 14, 25):
+        seed_channel = 4 * word + 2
+        put(cells, 0, seed_channel, 90)
+        put(cells, 0, seed_channel + 1, 30)
+        put(cells, 0, seed_channel + 2, 30)
+        put(cells, 1, seed_channel, 30)
+        put(cells, 2, seed_channel, 30)
+    case.emit_map(cells, 5)
+    case.flush()
+
     case.finish()
     return case
 
@@ -647,7 +668,16 @@ def case_backpressure():
     case.seed_drops_known = False
     rng = case.rng
     case.begin()
-    case.emit_map(mixed_map(rng, 24, occupancy=0.1), 24)
+
+    # sixteen small regions, more than the record register and the two-region buffer can hold while
+    # rec_ready is low, so that later seeds age out in the list
+    cells = mixed_map(rng, 24, occupancy=0.1)
+    for index in range(16):
+        k = 1 + index
+        c = 4 + 7 * index
+        put(cells, k, c, 120)
+        put(cells, k, c + 1, 40)
+    case.emit_map(cells, 24)
     case.emit_empty(300)
     case.add(rm.idle(200))
     case.marker(1)
