@@ -319,8 +319,12 @@ Ingest and window stall
 The ingest writes the 32 words of the open tick in rising word order, one a
 cycle when its bank's port 0 is free, and assembles each word from the hits
 that fall in it. Writing a tick therefore takes at least 32 cycles, which sets
-the block's least time a tick. Hits of one word and the write of the word
-before it overlap.
+the block's least time a tick. Assembly and writing overlap: completed words
+wait in a buffer of four, an empty word costs a write but no cycle of the
+input, and once a tick has had its last transfer the next tick's hits are
+taken while the last words are still written. The ingest never runs more than
+one tick ahead of the ring, and a tick counts as closed only when its word 31
+is in the ring.
 
 While a region grows, and until every mark of that region has been written,
 the ingest does not open the tick that would reuse the slot of the region's

@@ -34,6 +34,8 @@ module hit_ingest (
   localparam logic [1:0] DISCARD = 2'd1;
   localparam logic [1:0] FIRST = 2'd2;
   localparam logic [1:0] RUN = 2'd3;
+  localparam int DONE_DEPTH = 4;
+  localparam int DONE_BITS = $clog2(DONE_DEPTH);
 
   // Skid buffer
 
@@ -98,11 +100,15 @@ module hit_ingest (
   logic core_enable;
   logic [1:0] phase;
   logic closing;
+  logic seed_waiting;
+  logic [DONE_DEPTH-1:0] done_valid;
   logic write_valid;
+  logic write_ready;
 
   // Keep the clock running in reset, so that every flip-flop behind the gate
   // sees edges while rst_core_n is low, also in a two-state simulation.
-  assign core_enable = ~rst_core_n | head_valid | closing | write_valid | seed_valid | (phase != RUN);
+  assign core_enable = ~rst_core_n | head_valid | closing | (done_valid != '0) | write_valid | write_ready
+                     | seed_valid | seed_waiting | (phase != RUN);
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -113,61 +119,83 @@ module hit_ingest (
 
   // Assembly state
 
-  logic [15:0] assembly_tick;
+  logic        ahead;
+  logic [7:0]  assembly_tick;
   logic [6:0]  assembly_hit_tick;
   logic        tick_opened;
   logic        channel_taken;
   logic [6:0]  last_channel;
   logic [7:0]  tick_seed_thr;
+  logic        word_open;
   logic [4:0]  word_index;
   logic [31:0] word_data;
-  logic        write_last_word;
+
+  // Hold checks for the open tick and the one after it
+
+  logic [15:0] hold_distance;
+  logic        held_open;
+  logic        held_after;
+  logic        held;
+  logic        running;
+
+  assign hold_distance = open_tick - hold_tick;
+  assign held_open = hold_valid & ~hold_distance[15];
+  assign held_after = hold_valid & (~hold_distance[15] | (&hold_distance));
+  assign held = ahead ? held_after : held_open;
+  assign running = (phase == RUN) & ~held;
 
   // Decode the head against the assembly tick
 
-  logic [6:0]  head_distance;
-  logic        head_late;
-  logic        head_ahead;
-  logic [15:0] hold_distance;
-  logic        held;
-  logic        write_free;
-  logic        running;
-  logic [7:0]  effective_seed_thr;
+  logic [6:0] head_distance;
+  logic       head_late;
+  logic       head_ahead;
+  logic       done_space;
+  logic [7:0] effective_seed_thr;
+  logic       head_seed;
+  logic       seed_blocked;
 
   assign head_distance = head_tick - assembly_hit_tick;
   assign head_late = head_distance[6];
   assign head_ahead = (head_distance != 7'd0) & ~head_distance[6];
-  assign hold_distance = assembly_tick - hold_tick;
-  assign held = hold_valid & ($signed(hold_distance) >= 16'sd0);
-  assign write_free = ~write_valid | ring_write_grant;
-  assign running = (phase == RUN) & ~held;
+  assign done_space = ~(&done_valid);
   assign effective_seed_thr = tick_opened ? tick_seed_thr : seed_thr;
+  assign head_seed = head_charge > effective_seed_thr;
+  assign seed_blocked = head_seed & seed_waiting;
 
-  // Choose the action of this cycle
+  // Choose the assembly action of this cycle
 
-  logic move;
-  logic merge;
+  logic store;
+  logic start_word;
+  logic complete;
+  logic advance;
   logic drop;
   logic open_now;
   logic set_closing;
-  logic end_of_tick;
 
+  // A seed of a tick that is not yet closed in the ring waits in the seed
+  // register, so that seed control never sees a seed ahead of open_tick.
+  // A second one stalls the head until the first has left.
   always_comb begin
-    move = 1'b0;
-    merge = 1'b0;
+    store = 1'b0;
+    start_word = 1'b0;
+    complete = 1'b0;
+    advance = 1'b0;
     drop = 1'b0;
     open_now = 1'b0;
     set_closing = 1'b0;
     pop = 1'b0;
     if (phase == DISCARD) begin
       pop = head_valid;
-    end else if (running) begin
-      if (closing | (head_valid & head_ahead)) begin
-        move = write_free;
-      end else if (head_valid & head_late) begin
+    end else if (running & closing) begin
+      complete = word_open & done_space;
+      advance = ~word_open & ~ahead;
+    end else if (running & head_valid) begin
+      if (head_late) begin
         drop = 1'b1;
         pop = 1'b1;
-      end else if (head_valid) begin
+      end else if (head_ahead) begin
+        set_closing = 1'b1;
+      end else begin
         open_now = ~tick_opened;
         if (head_charge == 8'd0) begin
           pop = 1'b1;
@@ -176,55 +204,198 @@ module hit_ingest (
           drop = 1'b1;
           pop = 1'b1;
           set_closing = head_last;
-        end else if (head_word == word_index) begin
-          merge = 1'b1;
+        end else if (seed_blocked) begin
+          // Hold the head until the waiting seed has left
+          pop = 1'b0;
+        end else if (word_open & (head_word == word_index)) begin
+          store = 1'b1;
           pop = 1'b1;
           set_closing = head_last;
-        end else begin
-          move = write_free;
-          if (write_free & (head_word == word_index + 5'd1)) begin
-            merge = 1'b1;
-            pop = 1'b1;
-            set_closing = head_last;
-          end
+        end else if (~word_open | done_space) begin
+          complete = word_open;
+          start_word = 1'b1;
+          store = 1'b1;
+          pop = 1'b1;
+          set_closing = head_last;
         end
       end
     end
   end
 
-  assign end_of_tick = move & (word_index == 5'd31);
-
   // Merge the charge into its byte of the word
 
-  logic [31:0] word_base;
-  logic [31:0] word_merged;
-
-  assign word_base = move ? 32'd0 : word_data;
+  logic [31:0] word_stored;
 
   always_comb begin
-    word_merged = word_base;
-    word_merged[8 * head_channel[1:0] +: 8] = head_charge;
+    word_stored = start_word ? 32'd0 : word_data;
+    word_stored[8 * head_channel[1:0] +: 8] = head_charge;
   end
 
   always_ff @(posedge core_clk) begin
-    if (move | merge) begin
-      word_data <= merge ? word_merged : word_base;
+    if (store) begin
+      word_data <= word_stored;
     end
   end
 
-  // Phase, tick and word counters
+  // Completed words waiting for the ring
+
+  logic [DONE_DEPTH-1:0][31:0] done_data;
+  logic [DONE_DEPTH-1:0][5:0]  done_position;
+  logic [DONE_BITS-1:0]        done_write_pointer;
+  logic [DONE_BITS-1:0]        done_read_pointer;
+  logic                        take;
+  logic                        open_take;
+
+  always_ff @(posedge core_clk) begin
+    if (complete) begin
+      done_data[done_write_pointer] <= word_data;
+      done_position[done_write_pointer] <= {assembly_tick[0], word_index};
+    end
+  end
+
+  // Write the entry on every completion, but mark it valid only when the
+  // writer does not take the word at once. Only these few flip-flops then
+  // depend on the late grant.
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      done_valid <= '0;
+      done_write_pointer <= '0;
+      done_read_pointer <= '0;
+    end else begin
+      if (complete & ~open_take) begin
+        done_valid[done_write_pointer] <= 1'b1;
+        done_write_pointer <= done_write_pointer + 1'b1;
+      end
+      if (take) begin
+        done_valid[done_read_pointer] <= 1'b0;
+        done_read_pointer <= done_read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Choose the next word for the ring
+
+  logic [5:0] write_position;
+  logic       next_tick;
+  logic [4:0] next_word;
+  logic [5:0] next_position;
+  logic       in_assembly;
+  logic       tick_final;
+  logic [5:0] assembly_limit;
+  logic       done_match;
+  logic       open_match;
+  logic       write_available;
+  logic       write_next;
+  logic       write_free;
+  logic       write_load;
+  logic [4:0] write_word;
+  logic       tick_written;
+
+  // Position 32 stands for word 0 of the tick after the open one, which can
+  // be loaded on the edge that writes word 31.
+  assign next_tick = write_position[5];
+  assign next_word = next_tick ? 5'd0 : write_position[4:0];
+  assign next_position = {open_tick[0] ^ next_tick, next_word};
+  assign in_assembly = next_tick == ahead;
+  assign tick_final = ~next_tick & ahead;
+
+  // Words of the assembly tick below the open word are final, and every one
+  // of them that is not waiting in the completed-word entries is empty.
+  always_comb begin
+    if (closing) begin
+      assembly_limit = 6'd32;
+    end else if (word_open) begin
+      assembly_limit = {1'b0, word_index};
+    end else begin
+      assembly_limit = 6'd0;
+    end
+  end
+
+  assign done_match = done_valid[done_read_pointer] & (done_position[done_read_pointer] == next_position);
+  assign open_match = word_open & ({assembly_tick[0], word_index} == next_position);
+  assign write_ready = tick_final | (in_assembly & ({1'b0, next_word} < assembly_limit));
+  assign write_available = write_ready | (open_match & complete);
+  assign write_next = write_available & ~(next_tick ? held_after : held_open);
+
+  // Keep the late grant at the end of the cone: it only selects between
+  // holding and loading the write register.
+  assign write_free = ~write_valid | ring_write_grant;
+  assign write_load = write_free & write_next;
+  assign take = write_load & done_match;
+  assign open_take = write_load & ~done_match & open_match;
+  assign tick_written = write_valid & ring_write_grant & (write_word == 5'd31);
+
+  // Ring write register
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_valid <= 1'b0;
+      write_word <= 5'd0;
+      write_position <= 6'd0;
+    end else begin
+      if (write_free) begin
+        write_valid <= write_next;
+      end
+      if (write_load) begin
+        write_word <= next_word;
+        write_position <= {1'b0, next_word} + 6'd1;
+      end else if (tick_written) begin
+        write_position <= 6'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_load) begin
+      if (done_match) begin
+        ring_write_data <= done_data[done_read_pointer];
+      end else if (open_match) begin
+        ring_write_data <= word_data;
+      end else begin
+        ring_write_data <= 32'd0;
+      end
+    end
+  end
+
+  assign ring_write_valid = write_valid;
+  assign ring_write_bank = open_tick[2:0];
+  assign ring_write_addr = {open_tick[6:3], write_word};
+
+  // Count a tick as closed once its last word is in the ring
+
+  logic [15:0] open_tick_next;
+
+  // Keep the incremented count in its own register, so that the grant only
+  // selects it. Two ticks close at least 32 cycles apart, so it is always
+  // up to date when it is used.
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      open_tick <= 16'd0;
+      open_tick_next <= 16'd1;
+      ahead <= 1'b0;
+    end else begin
+      open_tick_next <= open_tick + 16'd1;
+      if (tick_written) begin
+        open_tick <= open_tick_next;
+      end
+      ahead <= (ahead | advance) & ~tick_written;
+    end
+  end
+
+  // Phase and assembly state
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase <= WAIT_CONFIG;
       tick_base <= 7'd0;
-      assembly_tick <= 16'd0;
+      assembly_tick <= 8'd0;
       assembly_hit_tick <= 7'd0;
       tick_opened <= 1'b0;
       closing <= 1'b0;
       channel_taken <= 1'b0;
       last_channel <= 7'd0;
       tick_seed_thr <= 8'd0;
+      word_open <= 1'b0;
       word_index <= 5'd0;
     end else begin
       case (phase)
@@ -250,18 +421,23 @@ module hit_ingest (
             tick_opened <= 1'b1;
             tick_seed_thr <= seed_thr;
           end
-          if (merge) begin
+          if (store) begin
             channel_taken <= 1'b1;
             last_channel <= head_channel;
+          end
+          if (start_word) begin
+            word_open <= 1'b1;
+            word_index <= head_word;
+          end else if (complete | open_take) begin
+            word_open <= 1'b0;
           end
           if (set_closing) begin
             closing <= 1'b1;
           end
-          if (move) begin
-            word_index <= word_index + 5'd1;
-          end
-          if (end_of_tick) begin
-            assembly_tick <= assembly_tick + 16'd1;
+
+          // Move on to the next tick once every word has left the assembly
+          if (advance) begin
+            assembly_tick <= assembly_tick + 8'd1;
             assembly_hit_tick <= assembly_hit_tick + 7'd1;
             tick_opened <= 1'b0;
             closing <= 1'b0;
@@ -272,38 +448,6 @@ module hit_ingest (
     end
   end
 
-  // Ring write register
-
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      write_valid <= 1'b0;
-      write_last_word <= 1'b0;
-      ring_write_bank <= 3'd0;
-      ring_write_addr <= 9'd0;
-      ring_write_data <= 32'd0;
-    end else if (move) begin
-      write_valid <= 1'b1;
-      write_last_word <= (word_index == 5'd31);
-      ring_write_bank <= assembly_tick[2:0];
-      ring_write_addr <= {assembly_tick[6:3], word_index};
-      ring_write_data <= word_data;
-    end else if (ring_write_grant) begin
-      write_valid <= 1'b0;
-    end
-  end
-
-  assign ring_write_valid = write_valid;
-
-  // Count a tick as closed once its last word is in the ring
-
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      open_tick <= 16'd0;
-    end else if (write_valid & ring_write_grant & write_last_word) begin
-      open_tick <= open_tick + 16'd1;
-    end
-  end
-
   assign ticks_started = (phase == RUN);
 
   // Seed output
@@ -311,13 +455,19 @@ module hit_ingest (
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       seed_valid <= 1'b0;
+      seed_waiting <= 1'b0;
       seed_channel <= 7'd0;
       seed_tick <= 8'd0;
     end else begin
-      seed_valid <= merge & (head_charge > effective_seed_thr);
-      if (merge) begin
+      seed_valid <= (store & head_seed & ~ahead) | (seed_waiting & ~ahead);
+      if (store & head_seed & ahead) begin
+        seed_waiting <= 1'b1;
+      end else if (~ahead) begin
+        seed_waiting <= 1'b0;
+      end
+      if (store & head_seed) begin
         seed_channel <= head_channel;
-        seed_tick <= assembly_tick[7:0];
+        seed_tick <= assembly_tick;
       end
     end
   end
