@@ -234,7 +234,7 @@ def split_map(cells, first, count):
 
 def case_workload():
     case = Case('workload', 101)
-    ticks = 200
+    ticks = 500
     lead_in = 24
     cells = mixed_map(case.rng, ticks, tick_cap=38)
     case.begin()
