@@ -346,8 +346,8 @@ Classifier
 The classifier takes a closed region's sums into a two-entry buffer, adds the
 lane slices, and runs the spread test as a sequence of products on one
 multiplier. It then loads the record register. The test takes a fixed number
-of cycles, given in the RTL as ``CLASSIFY_CYCLES`` and in the table under
-"Performance", so that the workload's cost per region is known.
+of cycles, ``CLASSIFY_CYCLES``, which is 37 in the RTL, so that the
+workload's cost per region is known. The performance model takes 40.
 
 Clocks, resets and crossings
 ----------------------------

@@ -8,6 +8,7 @@ module carry_save_multiplier #(
   input  logic [NARROW-1:0]      multiplier,
   input  logic [WIDE-1:0]        addend_sum,
   input  logic [WIDE-1:0]        addend_carry,
+  input  logic [NARROW-1:0]      addend_low,
   output logic [WIDE+NARROW-1:0] sum_row,
   output logic [WIDE+NARROW-1:0] carry_row
 );
@@ -16,7 +17,7 @@ module carry_save_multiplier #(
 
   function automatic int rows_at(input int level);
     int rows;
-    rows = NARROW + 2;
+    rows = NARROW + 3;
     for (int index = 0; index < level; index++) begin
       rows = 2 * (rows / 3) + rows % 3;
     end
@@ -34,7 +35,7 @@ module carry_save_multiplier #(
 
   localparam int LEVELS = level_count();
 
-  // Reduce the partial products and both addends to two rows by full adders
+  // Reduce the partial products and the addends to two rows by full adders
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int ROWS = rows_at(level);
     logic [WIDTH-1:0] row [ROWS];
@@ -45,6 +46,7 @@ module carry_save_multiplier #(
       end
       assign row[NARROW] = WIDTH'(addend_sum);
       assign row[NARROW + 1] = WIDTH'(addend_carry);
+      assign row[NARROW + 2] = WIDTH'(addend_low);
     end else begin : g_compress
       localparam int ABOVE = rows_at(level - 1);
       for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group

@@ -36,7 +36,7 @@ module region_classifier #(
 
   // Cycles from the edge that takes a region into an idle classifier to the
   // edge that loads the record register, when that register is free.
-  localparam int CLASSIFY_CYCLES = 35;
+  localparam int CLASSIFY_CYCLES = 37;
   localparam int LAST_STEP = CLASSIFY_CYCLES - 1;
 
   typedef struct packed {
@@ -158,15 +158,57 @@ module region_classifier #(
     end
   end
 
-  // One-hot step register
+  // Product schedule
 
-  // Operand loads at steps 0 3 6 9 11 14 17 20 23 28, first digits one step
-  // later, carry-save resolves at 3 6 9 11 14 17 20 23 28 33, and digits at
-  // every other step from 1 to 32.
-  localparam logic [LAST_STEP:0] LOAD_STEPS = 35'h010924A49;
-  localparam logic [LAST_STEP:0] FIRST_STEPS = LOAD_STEPS << 1;
-  localparam logic [LAST_STEP:0] RESOLVE_STEPS = 35'h210924A48;
-  localparam logic [LAST_STEP:0] MULTIPLY_STEPS = 35'h1EF6DB5B6;
+  // Every product is picked into a staging register, loaded as a magnitude
+  // at its load step and multiplied one 16-bit digit a step from the next
+  // step. Its last low piece is added out one step after the last digit, the
+  // upper half is resolved in the step after that, and the product register
+  // holds the result from the step after the resolve.
+  //   product  pick  load  digits  operands
+  //      1       0     1     2     S0 * S0
+  //      2       3     4     2     |Sxx| * S0
+  //      3       6     7     2     |Sx| * |Sx|
+  //      4       8    10     1     S0^2 * T
+  //      5      11    12     2     |Syy| * S0
+  //      6      14    15     2     |Sy| * |Sy|
+  //      7      17    18     2     |Sxy| * S0
+  //      8      20    21     2     |Sx| * |Sy|
+  //      9      23    24     4     |D1| * |D2|
+  //     10      28    29     4     |16 B| * |16 B|
+  localparam int PRODUCTS = 10;
+  localparam int PICK_STEP [PRODUCTS] = '{0, 3, 6, 8, 11, 14, 17, 20, 23, 28};
+  localparam int LOAD_STEP [PRODUCTS] = '{1, 4, 7, 10, 12, 15, 18, 21, 24, 29};
+  localparam int DIGITS [PRODUCTS] = '{2, 2, 2, 1, 2, 2, 2, 2, 4, 4};
+
+  typedef enum int {PICK, LOAD, MULTIPLY, FIRST, RESOLVE} event_t;
+
+  function automatic logic [LAST_STEP:0] steps_of(input event_t kind);
+    logic [LAST_STEP:0] steps;
+    steps = '0;
+    for (int index = 0; index < PRODUCTS; index++) begin
+      case (kind)
+        PICK: steps[PICK_STEP[index]] = 1'b1;
+        LOAD: steps[LOAD_STEP[index]] = 1'b1;
+        FIRST: steps[LOAD_STEP[index] + 1] = 1'b1;
+        RESOLVE: steps[LOAD_STEP[index] + DIGITS[index] + 2] = 1'b1;
+        default: begin
+          for (int digit = 1; digit <= DIGITS[index]; digit++) begin
+            steps[LOAD_STEP[index] + digit] = 1'b1;
+          end
+        end
+      endcase
+    end
+    return steps;
+  endfunction
+
+  localparam logic [LAST_STEP:0] PICK_STEPS = steps_of(PICK);
+  localparam logic [LAST_STEP:0] LOAD_STEPS = steps_of(LOAD);
+  localparam logic [LAST_STEP:0] MULTIPLY_STEPS = steps_of(MULTIPLY);
+  localparam logic [LAST_STEP:0] FIRST_STEPS = steps_of(FIRST);
+  localparam logic [LAST_STEP:0] RESOLVE_STEPS = steps_of(RESOLVE);
+
+  // One-hot step register
 
   logic [LAST_STEP:0] step;
   logic [LAST_STEP:0] step_next;
@@ -192,90 +234,129 @@ module region_classifier #(
     end
   end
 
-  // Operand schedule of the spread test
-  //   step  0  load S0, S0           step 17  load |Sxy|, S0
-  //   step  3  load |Sxx|, S0        step 20  load |Sx|, |Sy|
-  //   step  6  load |Sx|, |Sx|       step 23  load D1, D2
-  //   step  9  load S0^2, T          step 28  load |B|, |B|
-  //   step 11  load |Syy|, S0
-  //   step 14  load |Sy|, |Sy|
-  // Each product takes one 16-bit digit a step from the step after its load,
-  // then one step to resolve the carry-save upper half, and is used in the
-  // step after that.
+  // Register the datapath controls a step ahead
 
-  logic               load_operands;
-  logic               multiply;
-  logic               first_digit;
-  logic               resolve;
-  logic signed [63:0] x_source;
-  logic signed [63:0] y_source;
+  logic pick;
+  logic load_operands;
+  logic multiply;
+  logic first_digit;
+  logic piece_valid;
+  logic piece_first;
+  logic resolve;
+  logic post_valid;
+  logic post_keep;
+  logic post_shift;
+  logic post_use_weight;
+  logic post_subtract;
 
-  logic [63:0]        x_operand;
-  logic [63:0]        y_operand;
-  logic [63:0]        upper_sum;
-  logic [63:0]        upper_carry;
-  logic               low_carry;
-  logic [63:0]        low_bits;
-  logic [55:0]        weight;
-  logic signed [63:0] partial;
-  logic signed [65:0] spread_x;
-  logic signed [65:0] spread_y;
-  logic signed [63:0] cross_term;
-  logic [123:0]       hold;
-
-  assign load_operands = |(step & LOAD_STEPS);
-
-  assign x_source = ({64{step[0]}} & 64'(head.s0))
-                  | ({64{step[3]}} & 64'(head.sxx))
-                  | ({64{step[6] | step[20]}} & 64'(head.sx))
-                  | ({64{step[9]}} & 64'(weight))
-                  | ({64{step[11]}} & 64'(head.syy))
-                  | ({64{step[14]}} & 64'(head.sy))
-                  | ({64{step[17]}} & 64'(head.sxy))
-                  | ({64{step[23]}} & spread_x[63:0])
-                  | ({64{step[28]}} & cross_term);
-
-  assign y_source = ({64{step[0] | step[3] | step[11] | step[17]}} & 64'(head.s0))
-                  | ({64{step[6]}} & 64'(head.sx))
-                  | ({64{step[9]}} & 64'(head.spread_thr))
-                  | ({64{step[14] | step[20]}} & 64'(head.sy))
-                  | ({64{step[23]}} & spread_y[63:0])
-                  | ({64{step[28]}} & cross_term);
-
-  // Register the multiplier controls, so that they leave flip-flops
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      pick <= 1'b0;
+      load_operands <= 1'b0;
       multiply <= 1'b0;
       first_digit <= 1'b0;
+      piece_valid <= 1'b0;
+      piece_first <= 1'b0;
       resolve <= 1'b0;
+      post_valid <= 1'b0;
+      post_keep <= 1'b0;
+      post_shift <= 1'b0;
+      post_use_weight <= 1'b0;
+      post_subtract <= 1'b0;
     end else begin
+      pick <= |(step_next & PICK_STEPS);
+      load_operands <= |(step_next & LOAD_STEPS);
       multiply <= |(step_next & MULTIPLY_STEPS);
       first_digit <= |(step_next & FIRST_STEPS);
+      piece_valid <= multiply;
+      piece_first <= first_digit;
       resolve <= |(step_next & RESOLVE_STEPS);
+      post_valid <= step_next[9] | step_next[12] | step_next[15] | step_next[17]
+                  | step_next[20] | step_next[21] | step_next[23] | step_next[26];
+      post_keep <= step_next[12] | step_next[20] | step_next[26];
+      post_shift <= step_next[15] | step_next[21];
+      post_use_weight <= step_next[15] | step_next[21];
+      post_subtract <= (step_next[9] & head.sxx[36])
+                     | (step_next[17] & head.syy[36])
+                     | (step_next[23] & head.sxy[36])
+                     | (step_next[26] & (head.sx[29] == head.sy[29]))
+                     | step_next[12] | step_next[15] | step_next[20] | step_next[21];
+    end
+  end
+
+  // Pick the next operands
+
+  logic signed [65:0] total;
+  logic signed [63:0] first_difference;
+  logic [127:0]       product;
+  logic signed [63:0] x_pick;
+  logic signed [63:0] y_pick;
+
+  always_ff @(posedge gated_clk) begin
+    if (pick) begin
+      x_pick <= ({64{step[0]}} & 64'(head.s0))
+              | ({64{step[3]}} & 64'(head.sxx))
+              | ({64{step[6] | step[20]}} & 64'(head.sx))
+              | ({64{step[8]}} & 64'(product[75:32]))
+              | ({64{step[11]}} & 64'(head.syy))
+              | ({64{step[14]}} & 64'(head.sy))
+              | ({64{step[17]}} & 64'(head.sxy))
+              | ({64{step[23]}} & first_difference)
+              | ({64{step[28]}} & total[59:0] << 4);
+      y_pick <= ({64{step[0] | step[3] | step[11] | step[17]}} & 64'(head.s0))
+              | ({64{step[6]}} & 64'(head.sx))
+              | ({64{step[8]}} & 64'(head.spread_thr))
+              | ({64{step[14] | step[20]}} & 64'(head.sy))
+              | ({64{step[23]}} & total[63:0])
+              | ({64{step[28]}} & total[59:0] << 4);
     end
   end
 
   // Load magnitudes, so that the multiplier is unsigned
 
-  always_ff @(posedge gated_clk) begin
-    if (head_valid & load_operands) begin
-      x_operand <= x_source[63] ? -x_source : x_source;
-      y_operand <= y_source[63] ? -y_source : y_source;
-    end else if (multiply) begin
-      y_operand <= y_operand >> 16;
+  // A full negation here would put a 64-bit carry chain behind the pick, so
+  // negative operands are loaded inverted. The missing 1 of the multiplicand
+  // is made up by a short row that adds the digit once more. The missing 1
+  // of the multiplier goes into its low digit at the load and then carries
+  // into each next digit as the operand shifts.
+
+  logic [63:0] x_operand;
+  logic        x_negative;
+  logic [63:0] y_inverted;
+  logic [63:0] y_operand;
+  logic        y_carry;
+  logic [16:0] y_digit;
+
+  assign y_inverted = y_pick ^ {64{y_pick[63]}};
+
+  always_comb begin
+    if (load_operands) begin
+      y_digit = {1'b0, y_inverted[15:0]} + {16'd0, y_pick[63]};
+    end else begin
+      y_digit = {1'b0, y_operand[31:16]} + {16'd0, y_carry};
     end
   end
 
-  // Multiply one digit into the carry-save upper half. The low 16 bits of
-  // each step are added out in the next cycle, and that add's carry goes to
-  // the next piece, so that no carry-propagate adder is in the multiply step.
+  always_ff @(posedge gated_clk) begin
+    if (load_operands) begin
+      x_operand <= x_pick ^ {64{x_pick[63]}};
+      x_negative <= x_pick[63];
+      y_operand <= {y_inverted[63:16], y_digit[15:0]};
+      y_carry <= y_digit[16];
+    end else if (multiply) begin
+      y_operand <= {16'd0, y_operand[63:32], y_digit[15:0]};
+      y_carry <= y_digit[16];
+    end
+  end
 
+  // Multiply one digit into the carry-save upper half
+
+  logic [63:0] upper_sum;
+  logic [63:0] upper_carry;
   logic [79:0] sum_row;
   logic [79:0] carry_row;
   logic [15:0] piece_sum;
   logic [15:0] piece_carry;
-  logic        piece_valid;
-  logic [16:0] low_sum;
 
   carry_save_multiplier #(
     .WIDE   (64),
@@ -285,23 +366,10 @@ module region_classifier #(
     .multiplier   (y_operand[15:0]),
     .addend_sum   (first_digit ? 64'd0 : upper_sum),
     .addend_carry (first_digit ? 64'd0 : upper_carry),
+    .addend_low   (x_negative ? y_operand[15:0] : 16'd0),
     .sum_row      (sum_row),
     .carry_row    (carry_row)
   );
-
-  assign low_sum = {1'b0, piece_sum} + {1'b0, piece_carry} + {16'd0, low_carry};
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      piece_valid <= 1'b0;
-      low_carry <= 1'b0;
-    end else begin
-      piece_valid <= multiply;
-      if (piece_valid) begin
-        low_carry <= low_sum[16] & ~resolve;
-      end
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (multiply) begin
@@ -309,74 +377,95 @@ module region_classifier #(
       upper_carry <= carry_row[79:16];
       piece_sum <= sum_row[15:0];
       piece_carry <= carry_row[15:0];
-    end else if (resolve) begin
-      upper_sum <= upper_sum + upper_carry + 64'(low_sum[16]);
     end
+  end
+
+  // Add out the low piece of each digit a step later
+
+  logic        low_carry;
+  logic [16:0] low_sum;
+  logic [63:0] low_bits;
+
+  assign low_sum = {1'b0, piece_sum} + {1'b0, piece_carry} + {16'd0, low_carry & ~piece_first};
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      low_carry <= 1'b0;
+    end else if (piece_valid) begin
+      low_carry <= low_sum[16];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (piece_valid) begin
       low_bits <= {low_sum[15:0], low_bits[63:16]};
     end
   end
 
-  // Combine the finished products. The first operand and the operation are
-  // chosen a step ahead, so that the add starts from flip-flops.
+  // Resolve the upper half after the last piece. The next product's first
+  // digit runs in the same step and ignores the upper half, which it
+  // overwrites only at the end of that step.
 
-  logic [63:0]        short_product;
-  logic signed [65:0] post_augend;
-  logic               post_use_weight;
-  logic               post_subtract;
-  logic signed [65:0] post_addend;
-  logic signed [65:0] post_sum;
+  // Add the carry in as a low bit of both operands, so that the sum stays one
+  // two-operand adder and takes the prefix carry mapping.
+  logic [63:0] resolved;
 
-  assign short_product = {upper_sum[31:0], low_bits[63:32]};
+  assign resolved = 64'(({upper_sum, 1'b1} + {upper_carry, low_carry}) >> 1);
 
   always_ff @(posedge gated_clk) begin
-    post_augend <= ({66{step[9] | step[17] | step[23]}} & 66'(partial))
-                 | ({66{step[12]}} & (spread_x <<< 4))
-                 | ({66{step[19]}} & (spread_y <<< 4));
-    post_use_weight <= step[12] | step[19];
-    post_subtract <= (step[6] & head.sxx[36])
-                   | (step[14] & head.syy[36])
-                   | (step[20] & head.sxy[36])
-                   | (step[23] & (head.sx[29] == head.sy[29]))
-                   | step[9] | step[12] | step[17] | step[19];
+    if (resolve) begin
+      product <= {resolved, low_bits};
+    end
   end
 
-  assign post_addend = post_use_weight ? 66'(weight) : 66'(short_product);
-  assign post_sum = post_subtract ? (post_augend - post_addend) : (post_augend + post_addend);
+  // Combine the products into A, C, D1, D2 and B
+
+  logic [65:0]        post_augend;
+  logic [65:0]        post_addend;
+  logic [65:0]        post_sum;
+  logic [55:0]        weight;
+
+  assign post_augend = ({66{post_keep}} & total) | ({66{post_shift}} & (total << 4));
+  assign post_addend = (post_use_weight ? 66'(weight) : product[97:32]) ^ {66{post_subtract}};
+
+  assign post_sum = 66'(({post_augend, 1'b1} + {post_addend, post_subtract}) >> 1);
 
   always_ff @(posedge gated_clk) begin
-    if (head_valid & step[4]) begin
-      weight <= 56'({upper_sum[11:0], low_bits[63:32]});
+    if (post_valid) begin
+      total <= post_sum;
     end
-    if (head_valid & step[12]) begin
-      weight <= {upper_sum[39:0], low_bits[63:48]};
+    if (head_valid & step[14]) begin
+      weight <= product[103:48];
     end
-    if (head_valid & (step[7] | step[15] | step[21])) begin
-      partial <= post_sum[63:0];
-    end
-    if (head_valid & (step[10] | step[13])) begin
-      spread_x <= post_sum;
-    end
-    if (head_valid & (step[18] | step[20])) begin
-      spread_y <= post_sum;
-    end
-    if (head_valid & step[24]) begin
-      cross_term <= post_sum[63:0];
-    end
-    if (head_valid & step[29]) begin
-      hold <= {upper_sum[59:0], low_bits};
+    if (head_valid & step[16]) begin
+      first_difference <= total[63:0];
     end
   end
 
   // Spread test: D1 > 0, D2 > 0 and D1 * D2 > 256 * B^2
 
-  logic first_positive;
-  logic second_positive;
-  logic spread;
+  logic        first_positive;
+  logic        second_positive;
+  logic [59:0] hold;
+  logic        low_greater;
+  logic        spread;
 
-  assign first_positive = ~spread_x[65] & (spread_x != 66'd0);
-  assign second_positive = ~spread_y[65] & (spread_y != 66'd0);
-  assign spread = first_positive & second_positive & ({4'd0, hold} > {upper_sum[55:0], low_bits, 8'd0});
+  always_ff @(posedge gated_clk) begin
+    if (head_valid & step[16]) begin
+      first_positive <= ~total[65] & (total != 66'd0);
+    end
+    if (head_valid & step[22]) begin
+      second_positive <= ~total[65] & (total != 66'd0);
+    end
+    if (head_valid & step[35]) begin
+      hold <= product[123:64];
+      low_greater <= product[63:0] > low_bits;
+    end
+  end
+
+  assign spread = first_positive
+                & second_positive
+                & (({4'd0, hold} > product[127:64]) | (({4'd0, hold} == product[127:64]) & low_greater));
 
   // Record register
 
