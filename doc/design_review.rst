@@ -40,9 +40,9 @@ operation.
        labelled ``g + 2``, and the parity bit then shifts every later
        generation (36 to 509 of 600 cells wrong when modelled).
      - High
-     - Generation fence in the request stage, and strict age order in the
-       arbiter, in the duplicate masks for bytes that two requests
-       read, and in push compaction.
+     - Strict age order in the arbiter, in the duplicate masks for bytes
+       that two requests read, and in push compaction. The first fix also
+       had a generation fence, which was later removed (A-1).
      - ``edges`` run (a word-edge cell ends a generation), ``lanes`` run,
        generation-order property of ``model/murphi/lane_pipeline.m``
    * - DR-3
@@ -252,3 +252,18 @@ operation.
        ss-to-typical delay ratio of standard cells, on top of 1.10 x 1.07.
        The resulting figures are marked as estimates.
      - Placed timing at ss on the bank read and PUSH paths
+   * - A-1
+     - Change after the first RTL: the generation fence held generation
+       ``g + 1`` out of REQUEST while a request of ``g`` was still in READ,
+       and cost the workload 2.3 cycles a tick (40.9 against 38.6). The case
+       worked through was a cell of ``g + 1`` granted in the cycle after the
+       last cell of ``g``, with both reading the same word.
+     - Medium
+     - The fence was removed. The arbiter grants strictly in age order, the
+       duplicate masks cover every claim of an older request, and a cell's
+       children reach REQUEST three cycles after it at the earliest, so at
+       most two adjacent generations are in flight and the parity bit still
+       names them.
+     - ``model/murphi/lane_pipeline.m`` without the fence (its default), and
+       with ``WITH_FENCE`` for the first plan. ``lanes``, ``edges`` and
+       ``track`` runs, whose records carry every generation count and width

@@ -166,9 +166,9 @@ and the RTL should do the same.
      - Only the oldest entry of a bank is written. It waits while its word is
        read. Marks go ahead of the ingest on port 0
    * - Generation fence
-     - A request of generation ``g + 1`` may be granted in the same cycle as
-       older requests of ``g`` ahead of it in the prefix. It waits while a
-       request of ``g`` is in READ or left ungranted in REQUEST
+     - None in the design, as in the RTL. With ``WITH_FENCE`` a request of
+       generation ``g + 1`` waits while a request of ``g`` is in READ or left
+       ungranted in REQUEST, as in the first plan
    * - Lane release
      - A lane is free for POP or the bypass in the cycle in which its cell's
        last request is granted
@@ -235,25 +235,25 @@ depends on the order of the search.
      - 4,210,875
      - 134
    * - pipeline
-     - as designed
+     - as designed, without the fence
+     - No error
+     - 2,742,190
+     - 71
+   * - pipeline
+     - ``BAD_OVERTAKE``, younger requests pass a blocked one
+     - Cell claimed out of sequential order
+     - 341,765
+     - 50
+   * - pipeline
+     - ``WITH_FENCE``, the first plan's generation fence
      - No error
      - 2,742,698
      - 73
    * - pipeline
-     - ``BAD_OVERTAKE``, younger requests pass a blocked one
+     - ``BAD_OVERTAKE`` with ``WITH_FENCE``
      - Cell claimed out of sequential order
      - 354,594
      - 52
-   * - pipeline
-     - ``BAD_NO_FENCE``, no generation fence
-     - No error
-     - 2,742,190
-     - 79
-   * - pipeline
-     - both of the last two
-     - Cell claimed out of sequential order
-     - 341,765
-     - 50
    * - pipeline
      - ``BAD_EARLY_FREE``, an entry leaves when its write is issued
      - Cell pushed twice
@@ -294,16 +294,18 @@ reads its neighboring word and claims (0, 2), but (1, 0) has already claimed
 and every later claim and branch count can differ. In the design (1, 0) waits
 a cycle behind the second request.
 
-**The generation fence is a second guard.** With the prefix in strict age
-order, the requests in flight are always in age order, and removing the fence
-gives no error. With both the fence and the strict prefix removed, the first
-error is again the order of claims. A copy of the model without the order check,
-run once with two lanes and once with three, shows no wrong generation: on a grid
-of three channels, every older cell of generation ``g`` that can claim the
-younger cell is itself next to the contested cell and claims it first. The
-wrong generations of the design review need a larger grid than the model's.
-Keep the fence as specified, because it bounds the requests in flight to two
-generations, which the parity bit relies on, if the arbiter is ever changed.
+**The generation fence is not needed.** With the prefix in strict age order,
+the requests in flight are always in age order, and the model finds no error
+with or without the fence. With both the fence and the strict prefix removed,
+the first error is again the order of claims. A copy of the model without the
+order check, run once with two lanes and once with three, shows no wrong
+generation: on a grid of three channels, every older cell of generation ``g``
+that can claim the younger cell is itself next to the contested cell and
+claims it first. The wrong generations of the design review need a larger
+grid than the model's. The RTL has no fence, and the model's default follows
+it. The parity bit needs at most two generations in flight, which follows from
+the age order, because a cell's children reach REQUEST three cycles after it
+at the earliest.
 
 **The ring hold is not exercised at this size.** With marks first on port 0,
 the ingest can only overtake a mark that is blocked by a read, and in the

@@ -43,16 +43,15 @@ without modelling cycles.
        the read port, pending-mark table, port-0 write multiplexer
    * - ``frontier_queue``
      - Two SRAMs holding the frontier (1536 entries) and the seed list (512
-       entries), the push FIFO and the 8-entry seed buffer
+       entries), and the 8-entry seed buffer
    * - ``seed_control``
      - Seed ageing and release, seed checks, region start and close
    * - ``growth_request``
-     - Word-column requests, window masks, bank arbiter in age order,
-       generation fence
+     - Word-column requests, window masks, bank arbiter in age order
    * - ``growth_lane`` (x ``LANES``)
      - Crossbar input, duplicate masks, candidates, branch test, moment slice
    * - ``push_compact``
-     - Candidates in age order into at most four queue writes a cycle, bypass
+     - Push FIFO, candidates in age order into at most four queue writes a cycle, bypass
        to the request stage, generation widths
    * - ``region_classifier``
      - Two-region input buffer, sums of the lane slices, sequential spread
@@ -62,7 +61,7 @@ without modelling cycles.
    * - ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
      - Wrappers, the only modules that instantiate kit cells or macros
 
-``LANES`` is 4. It is the block's sizing parameter (3 to 5) and follows from
+``LANES`` is 3. It is the block's sizing parameter (3 to 5) and follows from
 the first synthesis, given under "Size".
 
 Memories
@@ -273,10 +272,15 @@ second request is therefore granted in the cycle after its first at the
 earliest, and no younger request overtakes it. At most one request a cycle is
 a second request, and it is then the oldest of its cycle.
 
-**Generation fence.** No request of generation ``g + 1`` is granted while a
-request of generation ``g`` is still in REQUEST or READ. Every request in
-flight therefore belongs to at most two adjacent generations, and the parity
-bit in the frontier entry names the generation.
+**Generations in flight.** Requests of generation ``g + 1`` can be granted
+while requests of generation ``g`` are in READ or PUSH. Grants follow the age
+order, and a cell's children reach REQUEST three cycles after it at the
+earliest, so every request in flight belongs to at most two adjacent
+generations, and the parity bit in the frontier entry names the generation.
+The first plan held generation ``g + 1`` back until generation ``g`` had left
+READ. The pipeline model shows that the strict age order alone keeps every
+generation right, and dropping that fence took the workload from 40.9 to 38.6
+cycles a tick, so it was removed (see "Design review").
 
 **Duplicate masks.** A cell can be seen by two requests only if they read the
 same word. At PUSH the flags of each request are masked with
@@ -299,19 +303,29 @@ lanes for the next REQUEST, skipping WRITE and POP; the rest are queued behind
 them. A thin region such as a shallow track then grows a generation every
 three cycles.
 
-**Seed checks.** The seed list's head is read into a buffer of four entries.
-When the frontier and push FIFO are empty and no region request remains in
-REQUEST, up to four ready seeds whose ticks fall in different banks are sent
-through REQUEST as one-word reads. The oldest seed whose cell is not 0 is
-held as the next region's seed; the dead seeds older than it leave the list.
-If the current region pushes any cell after the check's PUSH, the held result
-is dropped and the check repeats. Otherwise the next region starts as soon as
-the current one has closed: its seed is marked, pushed as generation 0 and
-starts the configuration snapshot.
+**Seed checks.** When the frontier and push FIFO are empty and no region
+request remains in REQUEST, the ready seeds at the head of the list are sent
+through REQUEST one a cycle in list order, as one-word reads, with at most
+three in flight. They take the duplicate masks like any request, as the
+youngest of their cycle. A seed whose cell reads 0 leaves the list when its
+result arrives. The first seed whose cell is not 0 is held as the next
+region's seed, and the checks behind it are dropped. If the current region
+pushes any cell after the check's PUSH, the held result is dropped and the
+check repeats. The next region starts in the cycle in which the classifier
+takes the closed region: its seed is pushed as generation 0, its mark enters
+the pending-mark table one cycle later, and it takes the configuration
+snapshot.
+
+**Compaction.** Compaction in age order has a stage of its own after PUSH,
+because compaction inside PUSH measured about 21 ns at the slow corner. The
+push FIFO sits in ``push_compact`` and holds four PUSH cycles of claims, and a
+grant needs room for every PUSH cycle already in flight.
 
 **Loop.** The loop from POP to the next POP of a pushed cell is five cycles,
-and six when the cell is found by a second request. With the bypass the loop
-from REQUEST to REQUEST is three cycles, four through a second request.
+and six when the cell is found by a second request: a pop takes entries
+straight from the queue's write register and from a copy of each macro's last
+written word. With the bypass the loop from REQUEST to REQUEST is four cycles,
+five through a second request, because of the compaction stage.
 
 Ingest and window stall
 -----------------------
@@ -394,8 +408,14 @@ itself and resends the configuration.
 Size
 ----
 
-The first synthesis with four lanes is given in runs/. ``LANES`` stays at 4
-unless that synthesis says otherwise.
+The first synthesis with four lanes gave 74,173 cells (0.58 mm2 of standard
+cells) against the planned 38,000, and three lanes about 9,000 fewer, so
+``LANES`` is 3, the value nearest the plan. The workload needs the same
+cycles a tick with three lanes as with four, because growth is bound by bank
+conflicts and the ingest rather than by lanes. The four lanes' moment
+multipliers and charge crossbar (about 34,000 cells) and the classifier
+(about 15,000) make up most of the excess. runs/ gives the figures of each
+synthesis.
 
 Floorplan
 ---------

@@ -56,14 +56,28 @@ module frontier_queue (
   logic [10:0] head;
   logic [10:0] tail;
   logic [10:0] stored;
+  logic [10:0] room;
   logic [2:0]  write_count;
   logic [10:0] queued;
-  logic [10:0] free;
 
   assign queued = stored + {8'd0, write_count};
-  assign free = FRONTIER_SIZE - queued;
-  assign queue_full = queued == FRONTIER_SIZE;
-  assign queue_idle = queued == 11'd0;
+
+  // Derive the status that compaction waits for from the counts, without
+  // the carry chain of their sum. room is FRONTIER_SIZE less stored.
+  logic       room_small;
+  logic [3:0] room_left;
+
+  assign room_small = room[10:4] == 7'd0;
+  assign room_left = room[3:0] - {1'b0, write_count};
+  assign queue_full = room == {8'd0, write_count};
+  assign queue_idle = (stored == 11'd0) & (write_count == 3'd0);
+
+  // Small counts for the pop, which takes at most four entries
+  logic       stored_small;
+  logic [3:0] queued_low;
+
+  assign stored_small = stored[10:3] == 8'd0;
+  assign queued_low = {1'b0, stored[2:0]} + {1'b0, write_count};
 
   // Seed list pointers and input buffer
   logic [8:0]  list_head;
@@ -84,8 +98,8 @@ module frontier_queue (
     slots = tail[0] ? 3'd3 : 3'd4;
     if (preempt) begin
       queue_limit = 3'd0;
-    end else if (free < {8'd0, slots}) begin
-      queue_limit = free[2:0];
+    end else if (room_small && room[3:0] < {1'b0, write_count} + {1'b0, slots}) begin
+      queue_limit = room_left[2:0];
     end else begin
       queue_limit = slots;
     end
@@ -207,8 +221,8 @@ module frontier_queue (
     logic [2:0] slots;
     slots = head[0] ? 3'd3 : 3'd4;
     taken = slots;
-    if (queued < {8'd0, taken}) begin
-      taken = queued[2:0];
+    if (stored_small && queued_low < {1'b0, taken}) begin
+      taken = queued_low[2:0];
     end
     if (buffer_room < {1'b0, taken}) begin
       taken = buffer_room[2:0];
@@ -270,7 +284,7 @@ module frontier_queue (
     end
   end
 
-  assign frontier_read = (queued != {8'd0, taken}) | ~fifo_empty;
+  assign frontier_read = ~stored_small | (queued_low != {1'b0, taken}) | ~fifo_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,12 +317,14 @@ module frontier_queue (
       head <= 11'd0;
       tail <= 11'd0;
       stored <= 11'd0;
+      room <= FRONTIER_SIZE;
     end else begin
       head <= next_head;
       if (push_valid) begin
         tail <= tail_step[push_count];
       end
       stored <= queued - {8'd0, taken};
+      room <= room - {8'd0, write_count} + {8'd0, taken};
     end
   end
 

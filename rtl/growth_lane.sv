@@ -402,7 +402,35 @@ module growth_lane (
     end
   end
 
-  // Accumulate the slice
+  // Accumulate the slice. The signed sums add in two halves, and the carry
+  // out of the lower half reaches the upper half one cycle later, so that no
+  // carry chain spans a whole sum. moment_busy covers that cycle.
+  localparam int LOW = 19;
+
+  logic signed [29:0] add_sx;
+  logic signed [29:0] add_sy;
+  logic signed [36:0] add_sxx;
+  logic signed [36:0] add_syy;
+  logic signed [36:0] add_sxy;
+
+  assign add_sx = step_valid ? 30'(step_sx) : 30'sd0;
+  assign add_sy = step_valid ? 30'(step_sy) : 30'sd0;
+  assign add_sxx = step_valid ? 37'(step_sxx) : 37'sd0;
+  assign add_syy = step_valid ? 37'(step_syy) : 37'sd0;
+  assign add_sxy = step_valid ? 37'(step_sxy) : 37'sd0;
+
+  logic [LOW:0] low_sx;
+  logic [LOW:0] low_sy;
+  logic [LOW:0] low_sxx;
+  logic [LOW:0] low_syy;
+  logic [LOW:0] low_sxy;
+  logic [4:0]   carry;
+
+  assign low_sx = {1'b0, slice_sx[LOW-1:0]} + {1'b0, add_sx[LOW-1:0]};
+  assign low_sy = {1'b0, slice_sy[LOW-1:0]} + {1'b0, add_sy[LOW-1:0]};
+  assign low_sxx = {1'b0, slice_sxx[LOW-1:0]} + {1'b0, add_sxx[LOW-1:0]};
+  assign low_syy = {1'b0, slice_syy[LOW-1:0]} + {1'b0, add_syy[LOW-1:0]};
+  assign low_sxy = {1'b0, slice_sxy[LOW-1:0]} + {1'b0, add_sxy[LOW-1:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -412,6 +440,7 @@ module growth_lane (
       slice_sxx <= 37'd0;
       slice_syy <= 37'd0;
       slice_sxy <= 37'd0;
+      carry <= 5'd0;
     end else if (slice_clear) begin
       slice_s0 <= 22'd0;
       slice_sx <= 30'd0;
@@ -419,16 +448,20 @@ module growth_lane (
       slice_sxx <= 37'd0;
       slice_syy <= 37'd0;
       slice_sxy <= 37'd0;
-    end else if (step_valid) begin
-      slice_s0 <= slice_s0 + {11'd0, step_s0};
-      slice_sx <= $signed(slice_sx) + step_sx;
-      slice_sy <= $signed(slice_sy) + step_sy;
-      slice_sxx <= $signed(slice_sxx) + step_sxx;
-      slice_syy <= $signed(slice_syy) + step_syy;
-      slice_sxy <= $signed(slice_sxy) + step_sxy;
+      carry <= 5'd0;
+    end else if (step_valid || carry != 5'd0) begin
+      if (step_valid) begin
+        slice_s0 <= slice_s0 + {11'd0, step_s0};
+      end
+      slice_sx <= {slice_sx[29:LOW] + add_sx[29:LOW] + {10'd0, carry[0]}, low_sx[LOW-1:0]};
+      slice_sy <= {slice_sy[29:LOW] + add_sy[29:LOW] + {10'd0, carry[1]}, low_sy[LOW-1:0]};
+      slice_sxx <= {slice_sxx[36:LOW] + add_sxx[36:LOW] + {17'd0, carry[2]}, low_sxx[LOW-1:0]};
+      slice_syy <= {slice_syy[36:LOW] + add_syy[36:LOW] + {17'd0, carry[3]}, low_syy[LOW-1:0]};
+      slice_sxy <= {slice_sxy[36:LOW] + add_sxy[36:LOW] + {17'd0, carry[4]}, low_sxy[LOW-1:0]};
+      carry <= {low_sxy[LOW], low_syy[LOW], low_sxx[LOW], low_sy[LOW], low_sx[LOW]};
     end
   end
 
-  assign moment_busy = sum_valid | total_valid | scale_valid | square_valid | step_valid;
+  assign moment_busy = sum_valid | total_valid | scale_valid | square_valid | step_valid | (carry != 5'd0);
 
 endmodule

@@ -21,10 +21,10 @@ module growth_request #(
   output logic                 buffer_empty,
   input  logic [7:0]           table_room,
   input  logic [2:0]           fifo_free,
-  input  logic [3:0]           check_valid,
-  input  logic [11:0]          check_bank,
-  input  logic [35:0]          check_addr,
-  output logic [3:0]           check_grant,
+  input  logic                 check_valid,
+  input  logic [2:0]           check_bank,
+  input  logic [8:0]           check_addr,
+  output logic                 check_grant,
   output logic [7:0]           bank_read_enable,
   input  logic [71:0]          bank_mark_addr,
   output logic [7:0]           bank_mark_hold,
@@ -133,23 +133,24 @@ module growth_request #(
     end
   end
 
-  // Grant the longest conflict-free prefix of one generation
+  // Grant the longest conflict-free prefix of one generation. Grants follow
+  // age order and a cell's children reach REQUEST three cycles after it at
+  // the earliest, so at most two generations are ever in flight and the
+  // parity bit tells them apart without a fence between generations.
 
   logic [7:0]       generation;
   logic [7:0]       head_generation;
   logic             table_ok;
   logic             fifo_ok;
-  logic             fence;
   logic [LANES-1:0] grant;
 
   assign head_generation = (parity[0] == generation[0]) ? generation : generation + 8'd1;
   assign table_ok = &table_room;
   assign fifo_ok = fifo_free > ({2'd0, read_any} + {2'd0, push_any});
-  assign fence = read_any & (parity[0] != generation[0]);
 
   always_comb begin
     logic open;
-    open = region_active & table_ok & fifo_ok & ~fence;
+    open = region_active & table_ok & fifo_ok;
     for (int r = 0; r < LANES; r++) begin
       open = open & valid[r] & (parity[r] == parity[0]) & ~conflict[r];
       grant[r] = open;
@@ -174,30 +175,9 @@ module growth_request #(
     end
   end
 
-  // Grant seed checks when no region entry waits
+  // Grant a seed check when no region entry waits
 
-  logic [2:0] check_bank_index [4];
-  logic [8:0] check_address [4];
-  logic       check_open;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      check_bank_index[i] = check_bank[3 * i +: 3];
-      check_address[i] = check_addr[9 * i +: 9];
-    end
-    check_open = buffer_empty & table_ok;
-    for (int i = 0; i < 4; i++) begin
-      logic clash;
-      clash = 1'b0;
-      for (int s = 0; s < i; s++) begin
-        if (check_bank_index[s] == check_bank_index[i] && check_address[s] != check_address[i]) begin
-          clash = 1'b1;
-        end
-      end
-      check_open = check_open & check_valid[i] & ~clash;
-      check_grant[i] = check_open;
-    end
-  end
+  assign check_grant = check_valid & buffer_empty & table_ok;
 
   // Drive the bank read ports. A bank that some request could use this
   // cycle reads the oldest such request's address, which every granted
@@ -207,11 +187,9 @@ module growth_request #(
     for (int b = 0; b < 8; b++) begin
       logic       enable;
       logic       wanted;
-      logic       checked;
       logic [8:0] chosen;
       enable = 1'b0;
       wanted = 1'b0;
-      checked = 1'b0;
       chosen = 9'd0;
       for (int r = 0; r < LANES; r++) begin
         if (grant[r] && need[r][b]) begin
@@ -222,14 +200,11 @@ module growth_request #(
         end
         wanted = wanted | (valid[r] & need[r][b]);
       end
-      for (int i = 0; i < 4; i++) begin
-        if (check_grant[i] && check_bank_index[i] == b[2:0]) begin
-          enable = 1'b1;
+      if (check_valid && check_bank == b[2:0]) begin
+        enable = enable | check_grant;
+        if (!wanted) begin
+          chosen = check_addr;
         end
-        if (check_valid[i] && check_bank_index[i] == b[2:0] && !checked && !wanted) begin
-          chosen = chosen | check_address[i];
-        end
-        checked = checked | (check_valid[i] & (check_bank_index[i] == b[2:0]));
       end
       bank_read_enable[b] = enable;
       bank_read_addr[9 * b +: 9] = chosen;
@@ -245,25 +220,20 @@ module growth_request #(
       logic       check_wants;
       mark = bank_mark_addr[9 * b +: 9];
       region_wants = 1'b0;
-      check_wants = 1'b0;
       for (int r = 0; r < LANES; r++) begin
         if (valid[r] && need[r][b] && address[r][b] == mark) begin
           region_wants = 1'b1;
         end
       end
-      for (int i = 0; i < 4; i++) begin
-        if (check_valid[i] && check_bank_index[i] == b[2:0] && check_address[i] == mark) begin
-          check_wants = 1'b1;
-        end
-      end
+      check_wants = check_valid && check_bank == b[2:0] && check_addr == mark;
       bank_mark_hold[b] = table_ok & ((region_active & region_wants) | (buffer_empty & check_wants));
     end
   end
 
   // Append popped, bypassed or seed cells behind the buffer tail. They never
   // arrive in one cycle. Every free place up to the fourth takes a cell, and
-  // the count says which are valid, so the late bypass count does not steer
-  // the data.
+  // the count says which are valid, so the late bypass signals steer neither
+  // the data nor the places.
 
   logic [3:0]  appended;
   logic [63:0] arriving;
@@ -271,7 +241,7 @@ module growth_request #(
   assign appended = (pop_valid ? {1'b0, pop_count} : 4'd0)
                   + (bypass_valid ? {1'b0, bypass_count} : 4'd0)
                   + {3'd0, start_valid};
-  assign arriving = pop_valid ? pop_cells : (bypass_valid ? bypass_cells : {48'd0, start_cell});
+  assign arriving = pop_valid ? pop_cells : (start_valid ? {48'd0, start_cell} : bypass_cells);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin

@@ -228,7 +228,11 @@ module hit_ingest (
 
   always_comb begin
     word_stored = start_word ? 32'd0 : word_data;
-    word_stored[8 * head_channel[1:0] +: 8] = head_charge;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      if (head_channel[1:0] == byte_index[1:0]) begin
+        word_stored[8 * byte_index +: 8] = head_charge;
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin

@@ -1,7 +1,7 @@
 // Ondioline region-growing engine
 
 module ondioline_rge #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -195,10 +195,10 @@ module ondioline_rge #(
   logic [2:0]  seed_pop;
   logic        seed_list_drop;
   logic [15:0] seed_fill;
-  logic [3:0]  check_valid;
-  logic [11:0] check_bank;
-  logic [35:0] check_addr;
-  logic [3:0]  check_grant;
+  logic        check_valid;
+  logic [2:0]  check_bank;
+  logic [8:0]  check_addr;
+  logic        check_grant;
 
   // Ring banks
 

@@ -20,10 +20,10 @@ module seed_control #(
   output logic [2:0]         seed_pop,
   input  logic               seed_list_drop,
   input  logic [15:0]        seed_fill,
-  output logic [3:0]         check_valid,
-  output logic [11:0]        check_bank,
-  output logic [35:0]        check_addr,
-  input  logic [3:0]         check_grant,
+  output logic               check_valid,
+  output logic [2:0]         check_bank,
+  output logic [8:0]         check_addr,
+  input  logic               check_grant,
   input  logic [31:0]        bank_nonzero,
   input  logic [255:0]       bank_charge,
   input  logic               buffer_empty,
@@ -85,104 +85,72 @@ module seed_control #(
     end
   end
 
-  // Seed checks
+  // Seed checks, one seed a cycle in list order
 
   logic       held_valid;
   logic [7:0] held_charge;
-  logic [3:0] read_check;
-  logic [3:0] push_check;
-  logic [4:0] read_check_cell [4];
-  logic [4:0] push_check_cell [4];
+  logic       read_check;
+  logic       push_check;
+  logic [4:0] issue_cell;
+  logic [4:0] read_check_cell;
+  logic [4:0] push_check_cell;
   logic       check_inflight;
   logic       region_idle;
   logic       check_enable;
   logic       start_now;
   logic       drop_now;
-
-  assign check_inflight = (read_check != 4'd0) | (push_check != 4'd0);
-  assign region_idle = ~region_active | (queue_idle & fifo_empty & buffer_empty);
-  assign drop_now = seed_head_valid[0] & expired[0] & ~check_inflight;
-  assign check_enable = ticks_started & ~held_valid & ~check_inflight & region_idle & ~drop_now;
-
-  // Register the checks a cycle ahead, so that the read arbiter sees them
-  // from flip-flops. A seed ages by at most one cycle on the way, which its
-  // tick of margin before the ring slot is rewritten covers. A check whose
-  // head entries moved in the meantime is not issued.
-  logic [3:0] check_next;
-  logic [3:0] check_ready;
-  logic       head_moved;
-
-  always_comb begin
-    logic eligible;
-    eligible = check_enable;
-    for (int i = 0; i < 4; i++) begin
-      eligible = eligible & seed_head_valid[i] & ready[i] & ~expired[i];
-      check_next[i] = eligible;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_ready <= 4'd0;
-      head_moved <= 1'b0;
-    end else begin
-      check_ready <= check_next;
-      head_moved <= seed_pop != 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      check_bank[3 * i +: 3] <= head_tick[i][2:0];
-      check_addr[9 * i +: 9] <= {head_tick[i][6:3], head_channel[i][6:2]};
-    end
-  end
-
-  assign check_valid = (head_moved || check_inflight) ? 4'd0 : check_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_check <= 4'd0;
-      push_check <= 4'd0;
-    end else begin
-      read_check <= check_grant;
-      push_check <= read_check;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      read_check_cell[i] <= {head_tick[i][2:0], head_channel[i][1:0]};
-      push_check_cell[i] <= read_check_cell[i];
-    end
-  end
-
-  // Take the oldest live seed, and let the dead ones before it leave
   logic       found;
-  logic [2:0] found_index;
-  logic [2:0] checked;
   logic [7:0] found_charge;
 
-  always_comb begin
-    found = 1'b0;
-    found_index = 3'd0;
-    found_charge = 8'd0;
-    checked = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      logic [2:0] bank;
-      logic [1:0] byte_index;
-      bank = push_check_cell[i][4:2];
-      byte_index = push_check_cell[i][1:0];
-      if (push_check[i]) begin
-        checked = checked + 3'd1;
-        if (!found && bank_nonzero[4 * bank + byte_index]) begin
-          found = 1'b1;
-          found_index = i[2:0];
-          found_charge = bank_charge[32 * bank + 8 * byte_index +: 8];
-        end
-      end
+  assign check_inflight = check_valid | read_check | push_check;
+  assign region_idle = ~region_active | (queue_idle & fifo_empty & buffer_empty);
+  assign drop_now = seed_head_valid[0] & expired[0] & ~check_inflight;
+  assign check_enable = ticks_started & ~held_valid & region_idle & ~drop_now;
+
+  // The next seed to check is the one behind every seed in flight. Its
+  // check goes to REQUEST from flip-flops in the next cycle.
+  logic [1:0] issue_index;
+  logic       issue_now;
+  logic       issue_keep;
+
+  assign issue_index = {1'b0, check_valid} + {1'b0, read_check} + {1'b0, push_check};
+  assign issue_now = check_enable & seed_head_valid[issue_index] & ready[issue_index] & ~expired[issue_index];
+
+  // Drop the new check when the one ahead of it was not granted, because it
+  // was chosen as if that one were in flight, and drop every check behind a
+  // live seed.
+  assign issue_keep = ~(check_valid & ~check_grant) & ~found;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      read_check <= 1'b0;
+      push_check <= 1'b0;
+    end else begin
+      check_valid <= issue_now & issue_keep;
+      read_check <= check_valid & check_grant & ~found;
+      push_check <= read_check & ~found;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (issue_now) begin
+      check_bank <= head_tick[issue_index][2:0];
+      check_addr <= {head_tick[issue_index][6:3], head_channel[issue_index][6:2]};
+      issue_cell <= {head_tick[issue_index][2:0], head_channel[issue_index][1:0]};
+    end
+    read_check_cell <= issue_cell;
+    push_check_cell <= read_check_cell;
+  end
+
+  // Test the checked cell, which is dead when it reads 0 or waits for its mark
+  logic [2:0] found_bank;
+  logic [1:0] found_byte;
+
+  assign found_bank = push_check_cell[4:2];
+  assign found_byte = push_check_cell[1:0];
+  assign found = push_check & bank_nonzero[4 * found_bank + found_byte];
+  assign found_charge = bank_charge[32 * found_bank + 8 * found_byte +: 8];
 
   // Start a region from the held seed
   logic        ring_filled;
@@ -190,37 +158,51 @@ module seed_control #(
   logic [6:0]  start_back;
   logic [15:0] start_first;
 
-  assign start_now = held_valid & seed_head_valid[0] & ~expired[0] & ~region_active & ~region_valid
-                   & ~check_inflight & tables_empty;
+  // Start in the cycle that hands the last region to the classifier, which
+  // takes its figures and snapshot at the same edge that reloads them.
+  assign start_now = held_valid & seed_head_valid[0] & ~expired[0] & ~region_active
+                   & (~region_valid | region_ready) & ~check_inflight & tables_empty;
   assign region_start = start_now;
-  assign start_tick = open_tick - {8'd0, age[0]};
   assign start_back = (ring_filled || start_tick >= {9'd0, back}) ? back : start_tick[6:0];
   assign start_first = start_tick - {9'd0, start_back};
 
-  assign start_mark_valid = start_now;
-  assign start_mark_bank = head_tick[0][2:0];
-  assign start_mark_addr = {head_tick[0][6:3], head_channel[0][6:2]};
-  assign start_mark_mask = 4'b0001 << head_channel[0][1:0];
+  // Take the seed's full tick number from a register. The held seed has
+  // been at the head for at least a cycle, and its number does not change
+  // as the open tick moves on.
+  always_ff @(posedge clk) begin
+    start_tick <= open_tick - {8'd0, age[0]};
+  end
+
+  // Insert the seed's mark a cycle after the start, which is still before
+  // the READ of its first request looks the table up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_mark_valid <= 1'b0;
+    end else begin
+      start_mark_valid <= start_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_now) begin
+      start_mark_bank <= head_tick[0][2:0];
+      start_mark_addr <= {head_tick[0][6:3], head_channel[0][6:2]};
+      start_mark_mask <= 4'b0001 << head_channel[0][1:0];
+    end
+  end
+
   assign start_cell = {2'b00, head_tick[0][6:0], head_channel[0]};
   assign seed_charge_valid = start_now;
   assign seed_charge = held_charge;
 
-  always_comb begin
-    if (push_check != 4'd0) begin
-      seed_pop = found ? found_index : checked;
-    end else if (start_now || drop_now) begin
-      seed_pop = 3'd1;
-    end else begin
-      seed_pop = 3'd0;
-    end
-  end
+  assign seed_pop = {2'd0, (push_check & ~found) | start_now | drop_now};
 
   // A region claim after the check's PUSH may have taken the held seed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_charge <= 8'd0;
-    end else if (push_check != 4'd0) begin
+    end else if (push_check) begin
       held_valid <= found;
       held_charge <= found_charge;
     end else if (start_now || drop_now || claim_seen) begin

@@ -12,9 +12,11 @@ const
   STEALS : 2;
   MAX_CYCLES : 80;
 
+  -- The first plan's generation fence, which the RTL does not have
+  WITH_FENCE : false;
+
   -- Known-bad variants, each false in the design
   BAD_OVERTAKE : false;
-  BAD_NO_FENCE : false;
   BAD_EARLY_FREE : false;
   BAD_NO_TABLE : false;
   BAD_NO_WAIT : false;
@@ -394,7 +396,7 @@ begin
       if exists i : lane_t do i < grants & conflict(granted[i], ranked) end then
         blocked := true;
       end;
-      if !BAD_NO_FENCE & (oldest_open < ranked.gen | fence_gen < ranked.gen) then
+      if WITH_FENCE & (oldest_open < ranked.gen | fence_gen < ranked.gen) then
         blocked := true;
       end;
       if !blocked then
