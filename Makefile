@@ -1,0 +1,142 @@
+# Ondioline-RGE build
+
+BLOCK := ondioline_rge
+THREADS := 8
+BUILD_DIR ?= build/$(BLOCK)
+FLOW_SETUP := flow/$(BLOCK)/setup.tcl
+GRADE_DIR := $(BUILD_DIR)/grade
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export BUILD_DIR FLOW_SETUP GRADE_DIR RTL_FILES
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+STAMP := python3 flow/lib/stamp.py
+TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
+
+.PHONY: all grade synth floorplan scan pdn place placed groute ci-place check-floorplan test-floorplan-check FORCE
+.DELETE_ON_ERROR:
+
+all: groute
+
+# Kit views and derates of the long-life grade
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+grade: $(GRADE_DIR)/derates.tcl
+
+$(BUILD_DIR)/grade.stamp: FORCE
+	@$(STAMP) $@ flow/grade/sram_views.py flow/grade/derates.py $(SRAM_LIB) $(SRAM_LEF) $(SLOW_LIB) $(TYPICAL_LIB)
+
+$(GRADE_DIR)/derates.tcl: $(BUILD_DIR)/grade.stamp
+	mkdir -p $(GRADE_DIR)
+	python3 flow/grade/sram_views.py --lib $(SRAM_LIB) $(GRADE_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+	    --lef $(SRAM_LEF) $(GRADE_DIR)/$(SRAM).lef
+	python3 flow/grade/derates.py $(SLOW_LIB) $(TYPICAL_LIB) $@
+
+# Flow stages, each rebuilt when the content of its inputs changes
+COMMON := $(FLOW_SETUP) flow/lib/common.tcl flow/$(BLOCK)/func.sdc $(BUILD_DIR)/grade.stamp
+
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.stamp: $(BUILD_DIR)/grade.stamp FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/grade.stamp design.json $(RTL_FILES) $(FLOW_SETUP) flow/lib/synth.tcl -- '$(TOOLS)'
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp $(GRADE_DIR)/derates.tcl
+	$(YOSYS) -q -l $(BUILD_DIR)/synth.log -c flow/lib/synth.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+	@grep -A2 "Chip area" $(BUILD_DIR)/synth_stat.txt
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp $(BUILD_DIR)/synth.v
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/lib/floorplan.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+
+scan: $(BUILD_DIR)/scan.odb
+
+$(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/floorplan.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/scan.tcl -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.stamp $(BUILD_DIR)/floorplan.odb
+	$(OPENROAD) -log $(BUILD_DIR)/scan.log flow/lib/scan.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+
+pdn: $(BUILD_DIR)/pdn.odb
+
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/scan.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/pdn.tcl flow/$(BLOCK)/pdn.tcl -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/scan.odb
+	$(OPENROAD) -log $(BUILD_DIR)/pdn.log flow/lib/pdn.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+
+place: $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/place.tcl -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/pdn.odb
+	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/lib/place.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+
+placed: $(BUILD_DIR)/placed.odb
+
+$(BUILD_DIR)/placed.stamp: $(BUILD_DIR)/place.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/detail.tcl flow/$(BLOCK)/paths.tcl flow/lib/picture.py -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/placed.stamp $(BUILD_DIR)/place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/placed.log flow/lib/detail.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+	klayout -zz -rd def_file=$(BUILD_DIR)/placed.def -rd png_file=$(BUILD_DIR)/placed.png \
+	    -rd macro_lef=$(GRADE_DIR)/$(SRAM).lef -r flow/lib/picture.py
+	@head -4 $(BUILD_DIR)/placed_timing.rpt
+
+groute: $(BUILD_DIR)/groute.odb
+
+$(BUILD_DIR)/groute.stamp: $(BUILD_DIR)/placed.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/groute.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/congestion.tcl -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.stamp $(BUILD_DIR)/placed.odb
+	$(OPENROAD) -log $(BUILD_DIR)/groute.log flow/lib/groute.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+	@cat $(BUILD_DIR)/congestion.rpt
+
+# Continuous integration: global placement, early sign-off and the floorplan check
+# One make run, so that every step judges the same placed database.
+CHECK_FLOORPLAN = $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.out \
+	    || { grep "^check:" $(BUILD_DIR)/check_floorplan.out; exit 1; }; \
+	grep "^check:" $(BUILD_DIR)/check_floorplan.out
+
+TEST_FLOORPLAN_CHECK = if CHECK_SETTINGS=tests/cases/floorplan_wrong_aspect.tcl $(OPENROAD) -log $(BUILD_DIR)/check_floorplan_wrong.log \
+	    scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_wrong.out 2>&1; then \
+	    echo "test-floorplan-check: the check passed a 2:1 target"; exit 1; \
+	elif grep "^check: FAIL outline" $(BUILD_DIR)/check_floorplan_wrong.out; then \
+	    echo "test-floorplan-check: the check failed the outline as it should"; \
+	else \
+	    echo "test-floorplan-check: the check failed, but not on the outline"; exit 1; \
+	fi
+
+ci-place: $(BUILD_DIR)/place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/check_place.log flow/lib/check_place.tcl > $(BUILD_DIR)/check_place.out \
+	    || { tail -20 $(BUILD_DIR)/check_place.out; exit 1; }
+	@grep "^flow:" $(BUILD_DIR)/check_place.out
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(BUILD_DIR)/place.odb | tee $(BUILD_DIR)/early.log
+	@tail -1 $(BUILD_DIR)/early.log | grep -q "SIGNOFF PARTIAL" || { echo "ci-place: early sign-off did not reach SIGNOFF PARTIAL"; exit 1; }
+	@$(TEST_FLOORPLAN_CHECK)
+	@$(CHECK_FLOORPLAN)
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	@$(CHECK_FLOORPLAN)
+
+# The floorplan check must fail on a deliberately wrong setting, and for that reason
+test-floorplan-check: $(BUILD_DIR)/place.odb
+	@$(TEST_FLOORPLAN_CHECK)
+
+FORCE:
