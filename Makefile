@@ -13,7 +13,8 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
-.PHONY: all grade synth floorplan scan pdn place placed groute ci-place check-floorplan test-floorplan-check FORCE
+.PHONY: all grade synth floorplan scan pdn place placed groute ci-place check-floorplan test-floorplan-check \
+        bench function cases-check model ci FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -138,5 +139,40 @@ check-floorplan: $(BUILD_DIR)/place.odb
 # The floorplan check must fail on a deliberately wrong setting, and for that reason
 test-floorplan-check: $(BUILD_DIR)/place.odb
 	@$(TEST_FLOORPLAN_CHECK)
+
+# Function checks of the sign-off command: the bench on the RTL, and the mutants
+SIGNOFF_OUT := build/signoff
+
+bench:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function \
+	    | tee $(SIGNOFF_OUT)/function.log
+	@tail -1 $(SIGNOFF_OUT)/function.log | grep -q "SIGNOFF PARTIAL" \
+	    || { echo "function: the bench or mutant checks failed"; exit 1; }
+
+# The committed cases must be what the generator writes, and the model must agree with them
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases > build/cases/gen.log
+	diff -r -x '*.log' tests/cases build/cases/ | grep -v "^Only in tests/cases: floorplan_" | grep . \
+	    && { echo "cases-check: tests/cases differs from the generator's output"; exit 1; } || true
+	@for stim in tests/cases/*.stim; do \
+	    python3 model/rge_model.py $$stim --exp $${stim%.stim}.exp > build/cases/$$(basename $$stim .stim).model.log \
+	        || { echo "cases-check: the model disagrees with $${stim%.stim}.exp"; exit 1; }; \
+	done
+	@echo "cases-check: $$(ls tests/cases/*.stim | wc -l) cases regenerate and match the model"
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# Continuous integration
+ci:
+	$(MAKE) cases-check
+	$(MAKE) function
+	$(MAKE) ci-place
+	@echo "ci: 3 passed, 0 failed"
 
 FORCE:
