@@ -44,7 +44,7 @@ COMMON := $(FLOW_SETUP) flow/lib/common.tcl flow/$(BLOCK)/func.sdc $(BUILD_DIR)/
 synth: $(BUILD_DIR)/synth.v
 
 $(BUILD_DIR)/synth.stamp: $(BUILD_DIR)/grade.stamp FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/grade.stamp design.json $(RTL_FILES) $(FLOW_SETUP) flow/lib/synth.tcl -- '$(TOOLS)'
+	@$(STAMP) $@ $(BUILD_DIR)/grade.stamp design.json $(RTL_FILES) $(FLOW_SETUP) flow/lib/synth.tcl flow/lib/abc_delay.script -- '$(TOOLS)'
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp $(GRADE_DIR)/derates.tcl
 	$(YOSYS) -q -l $(BUILD_DIR)/synth.log -c flow/lib/synth.tcl > $(basename $@).out \

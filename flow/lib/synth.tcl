@@ -38,7 +38,9 @@ yosys rename -wire t:*DFF*
 set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 dfflibmap -liberty $slow_lib {*}$dont_use_args
-abc -D $synth_period_ps -liberty $slow_lib {*}$dont_use_args
+# Map with a delay script: plain abc -D rebuilt the classifier's 66-bit post adder as a near ripple and
+# left it 9 ns short after placement. The script aims at 9 ns to leave room for wires.
+abc -script flow/lib/abc_delay.script -liberty $slow_lib {*}$dont_use_args
 opt_clean -purge
 
 # Tie constants and buffer assignments
