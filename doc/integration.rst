@@ -9,7 +9,8 @@ the timing budgets below are the ones the block is closed against.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into build/handoff/.
+The block comes with the views below. The flow writes them once the block is
+routed, which it is not yet, so no view has been handed over so far.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,88 @@
+# Ondioline-RGE
+
+Ondioline-RGE is the shower-versus-track discriminator of a liquid-argon TPC
+trigger ASIC. It keeps the hits of 128 collection-wire channels over the last
+128 sample ticks in a channel-time ring of eight SRAM banks, grows connected
+regions of charge breadth-first from seed hits, and sends a 96-bit record for
+each region that says whether it looks like a shower or a track. It is one flat
+block, `ondioline_rge`, in sky130 with the high-density cells and ten
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros, to be closed at 80 MHz at the
+long-life grade.
+
+![Placed block, run r05](doc/images/placed_r05.png)
+
+The picture is the block after global placement in run r05 (written by
+`make placed` through flow/lib/picture.py): ten macros in two rows, the
+logic band between them and the four channels.
+
+**Status: not signed off.** The RTL, the testbench, the reference model,
+the protocol models, the constraints and the flow through global route are
+in place. The block is placed on its designed floorplan, but it misses
+timing, its band is denser than the floorplan allows, and global routing
+overflows. No clock tree, detailed routing or GDS exists yet, so most
+sign-off checks have not been run. RTL freeze is not declared.
+
+## Targets and results
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Workload cycles a tick (`tick_cycles`) | at most 40 | 38.69 | bench `+test=workload`, TICK_COMMIT |
+| Growth loop without conflicts (`loop_cycles`) | at most 7 | 6 | bench `+test=track`, TICK_COMMIT |
+| Stress map, every hit seed-level | recorded | 202.18 cycles a tick | bench `+test=stress`, TICK_COMMIT |
+| Bench runs | all pass | 12 of 12 | `make bench`, TICK_COMMIT |
+| Mutants | 26 of 30, 14 of 20 | MUTANT_RESULT | `make function`, MUTANT_COMMIT |
+| Setup at ss with OCV and ageing | WNS 0 | -9.35 ns placed, TNS -5,826 ns (ideal clocks) | r05, f6b56cc |
+| Hold at ss and ff | 0 | not run (no clock tree) | |
+| Clock skew, insertion, slew | 0.6 ns, 3.5 ns, 0.35 ns | not run (no clock tree) | |
+| Clock trunk on met3/met4 at double width | all trunk nets | not run (no clock tree) | |
+| Transition and fanout | 0.75 ns data, 16 | 256 slew and 281 capacitance misses placed | r05, f6b56cc |
+| Outline | 1.5:1 | 2485.84 x 1653.76 um, 1.503:1 | r05, f6b56cc |
+| Utilization at the floorplan | 46% | 46.1% | r05, f6b56cc |
+| Band density | at most 65% | 75.0% (open) | r05, f6b56cc |
+| Global route overflow | 0 | 136,925 | r05, f6b56cc |
+| Signals on met1 to met4 | met1 to met4 | set in the flow, not routed yet | r05 |
+| Static IR drop | 3% per rail | not run | |
+| DRC and LVS | clean | not run | |
+| Standard cells | about 38,000 | 62,764 synthesized, 0.50 mm2 | r05, f6b56cc |
+
+runs/ holds the table of runs and a record of each run that decided
+something. signoff/pending lists every open item with its figure.
+
+## Using the repository
+
+The project needs the installed tools of this machine: Yosys (with
+`read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+rumur for the protocol models, the sky130A PDK with `sky130_fd_sc_hd` and
+`sky130_sram_macros` in `$PDK_ROOT`, and the `signoff` command, which is the
+project's sign-off and is not part of this repository.
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It regenerates the test cases and checks them against the reference model,
+runs `signoff run signoff/ondioline_rge.toml --only lock,design,bench,mutants`,
+takes the flow through global placement and fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, runs `signoff run --early` on the placed database, and
+holds the placed design to the floorplan and scan targets.
+
+| Command | What it does |
+|---|---|
+| `make bench` | The twelve bench runs on the RTL through `signoff` |
+| `make function` | The bench and the mutants through `signoff` |
+| `make cases-check` | Regenerate tests/cases and compare, then run the model on each case |
+| `make model` | The two Murphi models of the marking protocol (outside CI, a few minutes) |
+| `make synth`, `floorplan`, `pdn`, `place`, `placed`, `groute` | Flow stages, each rebuilt when the content of its inputs changes |
+| `make ci-place` | Flow through global placement, early sign-off and the floorplan check |
+
+Make `build/` a link to a folder of your own outside the checkout if you want
+the results kept apart from it; a clean checkout creates it as a folder.
+
+## Documents
+
+- doc/specification.rst: the specification, with the floorplan, clocking and the derived sizes
+- doc/interface.rst: ports, record, registers, resets and the outcome where requests meet
+- doc/integration.rst: what the chip must provide and which views come with the block
+- doc/design_review.rst: the faults found in the plan, their fixes and what covers each
+- doc/protocol_models.rst: the Murphi models and what they found
