@@ -463,18 +463,36 @@ module frontier_queue (
     end
   end
 
+  // Build the next head buffer for every pop count, so that the late pop
+  // only picks one of them at the flip-flops
+  logic [14:0] head_next [5][4];
+
+  always_comb begin
+    for (int p = 0; p <= 4; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [2:0] kept;
+        logic [2:0] arrival;
+        kept = head_count - p[2:0];
+        arrival = j[2:0] - kept;
+        head_next[p][j] = head_entry[j];
+        if (j[2:0] < kept) begin
+          if (j + p < 4) begin
+            head_next[p][j] = head_entry[j + p];
+          end
+        end else if (j[2:0] < kept + {1'b0, arrive_count}) begin
+          head_next[p][j] = arrival[0] ? arrive_entry[1] : arrive_entry[0];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      logic [2:0] kept;
-      logic [2:0] source;
-      logic [2:0] arrival;
-      kept = head_count - seed_pop;
-      source = j[2:0] + seed_pop;
-      if (j[2:0] < kept) begin
-        head_entry[j] <= head_entry[source[1:0]];
-      end else if (j[2:0] < kept + {1'b0, arrive_count}) begin
-        arrival = j[2:0] - kept;
-        head_entry[j] <= arrive_entry[arrival[0]];
+      head_entry[j] <= head_next[0][j];
+      for (int p = 1; p <= 4; p++) begin
+        if (seed_pop == p[2:0]) begin
+          head_entry[j] <= head_next[p][j];
+        end
       end
     end
   end

@@ -12,6 +12,7 @@ module growth_request #(
   input  logic                 pop_valid,
   input  logic [2:0]           pop_count,
   input  logic [63:0]          pop_cells,
+  input  logic                 queue_idle,
   input  logic                 bypass_valid,
   input  logic [2:0]           bypass_count,
   input  logic [63:0]          bypass_cells,
@@ -43,14 +44,11 @@ module growth_request #(
   localparam logic [1:0] PART_OWN = 2'd1;
   localparam logic [1:0] PART_NEIGHBOUR = 2'd2;
 
-  // Cell buffer in age order
+  // Cell buffer in age order, oldest at entry 0
 
   logic [15:0] cells [8];
-  logic [2:0]  head;
   logic [3:0]  count;
-  logic [2:0]  tail;
 
-  assign tail = head + count[2:0];
   assign buffer_room = 4'd8 - count;
   assign buffer_empty = count == 4'd0;
 
@@ -77,7 +75,7 @@ module growth_request #(
       logic [6:0]  slot_before;
       logic [6:0]  slot_after;
 
-      entry = cells[head + r[2:0]];
+      entry = cells[r];
       valid[r] = count > r[3:0];
       channel[r] = entry[6:0];
       slot[r] = entry[13:7];
@@ -230,10 +228,10 @@ module growth_request #(
     end
   end
 
-  // Append popped, bypassed or seed cells behind the buffer tail. They never
-  // arrive in one cycle. Every free place up to the fourth takes a cell, and
-  // the count says which are valid, so the late bypass signals steer neither
-  // the data nor the places.
+  // Append popped, bypassed or seed cells behind the cells that stay. They
+  // never arrive in one cycle. Every free place up to the fourth takes a
+  // cell, and the count says which are valid, so the late bypass signals
+  // steer neither the data nor the places.
 
   logic [3:0]  appended;
   logic [63:0] arriving;
@@ -241,26 +239,59 @@ module growth_request #(
   assign appended = (pop_valid ? {1'b0, pop_count} : 4'd0)
                   + (bypass_valid ? {1'b0, bypass_count} : 4'd0)
                   + {3'd0, start_valid};
-  assign arriving = pop_valid ? pop_cells : (start_valid ? {48'd0, start_cell} : bypass_cells);
+  // Choose the source from flip-flops. A seed only arrives while no region
+  // is active, and the queue pops nothing while it is idle.
+  assign arriving = ~region_active ? {48'd0, start_cell} : (queue_idle ? bypass_cells : pop_cells);
+
+  // Build the next buffer for every possible advance, so that the grant
+  // only picks one of them at the flip-flops
+  logic [15:0] shifted [LANES+1][8];
+
+  always_comb begin
+    for (int a = 0; a <= LANES; a++) begin
+      for (int s = 0; s < 8; s++) begin
+        logic [3:0] kept;
+        logic [3:0] offset;
+        kept = count - a[3:0];
+        offset = s[3:0] - kept;
+        shifted[a][s] = cells[s];
+        if (s[3:0] < kept) begin
+          if (s + a < 8) begin
+            shifted[a][s] = cells[s + a];
+          end
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            if (offset == k[3:0]) begin
+              shifted[a][s] = {1'b0, arriving[16 * k +: 15]};
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Mark a split cell whose first request alone was granted
+  logic resplit;
+
+  assign resplit = grant[0] & (advance != granted);
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      logic [2:0] offset;
-      offset = s[2:0] - tail;
-      if ({1'b0, offset} < buffer_room && offset < 3'd4) begin
-        cells[s] <= {1'b0, arriving[16 * offset[1:0] +: 15]};
-      end else if (grant[0] && advance != granted && s[2:0] == head + advance[2:0]) begin
-        cells[s][15] <= 1'b1;
+    for (int a = 0; a <= LANES; a++) begin
+      if (advance == a[3:0]) begin
+        for (int s = 0; s < 8; s++) begin
+          cells[s] <= shifted[a][s];
+        end
       end
+    end
+    if (resplit) begin
+      cells[0][15] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= 3'd0;
       count <= 4'd0;
     end else begin
-      head <= head + advance[2:0];
       count <= count - advance + appended;
     end
   end

@@ -251,6 +251,7 @@ module ondioline_rge #(
 
   // Request stage
 
+  logic               queue_idle;
   logic               pop_valid;
   logic [2:0]         pop_count;
   logic [63:0]        pop_cells;
@@ -282,6 +283,7 @@ module ondioline_rge #(
     .pop_valid         (pop_valid),
     .pop_count         (pop_count),
     .pop_cells         (pop_cells),
+    .queue_idle        (queue_idle),
     .bypass_valid      (bypass_valid),
     .bypass_count      (bypass_count),
     .bypass_cells      (bypass_cells),
@@ -387,7 +389,6 @@ module ondioline_rge #(
 
   // Push compaction
 
-  logic        queue_idle;
   logic [2:0]  queue_limit;
   logic        queue_full;
   logic        queue_push_valid;

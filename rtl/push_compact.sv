@@ -54,6 +54,8 @@ module push_compact #(
   // Push FIFO of whole PUSH cycles, oldest at entry 0
 
   logic [7:0]       fifo_mask [DEPTH][LANES];
+  logic [1:0]       fifo_rank [DEPTH][LANES][8];
+  logic [2:0]       fifo_total [DEPTH][LANES][2];
   logic [6:0]       fifo_channel [DEPTH][LANES];
   logic [6:0]       fifo_slot [DEPTH][LANES];
   logic [DEPTH-1:0] fifo_parity;
@@ -62,21 +64,51 @@ module push_compact #(
   assign fifo_empty = fifo_count == 3'd0;
   assign fifo_free = 3'd4 - fifo_count;
 
-  // Compact the oldest claims, at the FIFO head, one cycle after PUSH
+  // Rank the claims of each half lane as they enter the FIFO, so that
+  // compaction only compares ranks. Halves keep the counts short in PUSH.
 
   logic       live_claims;
-  logic [7:0] source_mask [LANES];
-  logic [6:0] source_channel [LANES];
-  logic [6:0] source_slot [LANES];
-  logic       source_parity;
+  logic [7:0] entering_mask [LANES];
+  logic [1:0] entering_rank [LANES][8];
+  logic [2:0] entering_total [LANES][2];
 
   assign live_claims = push_any & (lane_order != '0);
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
+      logic [3:0] earlier;
+      entering_mask[i] = lane_valid[i] ? lane_order[8 * i +: 8] : 8'd0;
+      for (int h = 0; h < 2; h++) begin
+        earlier = 4'd0;
+        for (int o = 4 * h; o < 4 * h + 4; o++) begin
+          entering_rank[i][o] = earlier[1:0];
+          earlier = earlier + {3'd0, entering_mask[i][o]};
+        end
+        entering_total[i][h] = earlier[2:0];
+      end
+    end
+  end
+
+  // Compact the oldest claims, at the FIFO head, one cycle after PUSH
+
+  logic [7:0] source_mask [LANES];
+  logic [1:0] source_rank [LANES][8];
+  logic [2:0] source_low [LANES];
+  logic [3:0] source_total [LANES];
+  logic [6:0] source_channel [LANES];
+  logic [6:0] source_slot [LANES];
+  logic       source_parity;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
       source_mask[i] = fifo_mask[0][i];
+      source_low[i] = fifo_total[0][i][0];
+      source_total[i] = {1'b0, fifo_total[0][i][0]} + {1'b0, fifo_total[0][i][1]};
       source_channel[i] = fifo_channel[0][i];
       source_slot[i] = fifo_slot[0][i];
+      for (int o = 0; o < 8; o++) begin
+        source_rank[i][o] = fifo_rank[0][i][o];
+      end
     end
     source_parity = fifo_parity[0];
   end
@@ -88,88 +120,54 @@ module push_compact #(
   assign to_bypass = ~bypass_off & queue_idle & (buffer_room >= 4'd4);
   assign capacity = (to_bypass | queue_full) ? 3'd4 : queue_limit;
 
-  // Find the first four claims in age order. Each lane marks its k-th claim,
-  // and claim counts are kept as four-bit thermometer codes (bit x: more than
-  // x claims), which add up to four in two gate levels.
-  function automatic logic [3:0] add_thermometer(input logic [3:0] a, input logic [3:0] b);
-    logic [4:0] a_at_least;
-    logic [4:0] b_at_least;
-    logic [3:0] sum;
-    a_at_least = {a, 1'b1};
-    b_at_least = {b, 1'b1};
-    for (int n = 1; n <= 4; n++) begin
-      sum[n - 1] = 1'b0;
-      for (int p = 0; p <= n; p++) begin
-        sum[n - 1] = sum[n - 1] | (a_at_least[p] & b_at_least[n - p]);
-      end
-    end
-    return sum;
-  endfunction
-
-  logic [7:0] lane_kth [LANES][4];
-  logic [3:0] lane_more [LANES];
-  logic [3:0] lane_before [LANES+1];
-  logic [2:0] all_claims;
+  // Count the claims of the head entry that are still to go. consumed
+  // counts those already taken in age order, so the claims left are exactly
+  // those ranked at or after it.
+  logic [4:0] consumed;
+  logic [4:0] lane_base [LANES+1];
+  logic [4:0] waiting;
   logic [2:0] total;
+  logic       fifo_pop;
 
   always_comb begin
+    lane_base[0] = 5'd0;
     for (int i = 0; i < LANES; i++) begin
-      for (int o = 0; o < 8; o++) begin
-        logic [3:0] earlier;
-        earlier = 4'd0;
-        for (int p = 0; p < o; p++) begin
-          earlier = earlier + {3'd0, source_mask[i][p]};
-        end
-        for (int k = 0; k < 4; k++) begin
-          lane_kth[i][k][o] = source_mask[i][o] & (earlier == k[3:0]);
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        lane_more[i][k] = lane_kth[i][k] != 8'd0;
-      end
+      lane_base[i + 1] = lane_base[i] + {1'b0, source_total[i]};
     end
-    for (int i = 0; i <= LANES; i++) begin
-      logic [3:0] sum;
-      sum = 4'd0;
-      for (int k = 0; k < i; k++) begin
-        sum = add_thermometer(sum, lane_more[k]);
-      end
-      lane_before[i] = sum;
-    end
-    if (lane_before[LANES][3]) begin
-      all_claims = 3'd4;
-    end else if (lane_before[LANES][2]) begin
-      all_claims = 3'd3;
-    end else if (lane_before[LANES][1]) begin
-      all_claims = 3'd2;
-    end else if (lane_before[LANES][0]) begin
-      all_claims = 3'd1;
-    end else begin
-      all_claims = 3'd0;
-    end
-    total = fifo_empty ? 3'd0 : ((all_claims < capacity) ? all_claims : capacity);
   end
 
-  // Gather the taken cells into their output places
+  assign waiting = lane_base[LANES] - consumed;
+
+  // Compare with every capacity first, because the capacity comes late
+  // from the queue
+  logic [4:0] fits;
+
+  always_comb begin
+    for (int c = 0; c <= 4; c++) begin
+      fits[c] = waiting <= c[4:0];
+    end
+  end
+
+  assign total = fifo_empty ? 3'd0 : (fits[capacity] ? waiting[2:0] : capacity);
+  assign fifo_pop = ~fifo_empty & fits[capacity];
+
+  // Output place j takes the claim ranked consumed + j, counted over every
+  // lane and half lane in age order
   logic [7:0]  pick [4][LANES];
-  logic [7:0]  taken [LANES];
   logic [15:0] selected [4];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      for (int i = 0; i < LANES; i++) begin
-        logic [5:0] at_least;
-        at_least = {1'b0, lane_before[i], 1'b1};
-        pick[j][i] = 8'd0;
-        for (int k = 0; k <= j; k++) begin
-          if (j[2:0] < capacity && at_least[j - k] && !at_least[j - k + 1]) begin
-            pick[j][i] = pick[j][i] | lane_kth[i][k];
-          end
+    for (int i = 0; i < LANES; i++) begin
+      logic [5:0] first [2];
+      first[0] = {1'b0, consumed} - {1'b0, lane_base[i]};
+      first[1] = first[0] - {3'd0, source_low[i]};
+      for (int j = 0; j < 4; j++) begin
+        for (int o = 0; o < 8; o++) begin
+          logic [5:0] wanted;
+          wanted = first[o / 4] + j[5:0];
+          pick[j][i][o] = j[2:0] < capacity && source_mask[i][o] && wanted[5:2] == 4'd0 && wanted[1:0] == source_rank[i][o];
         end
       end
-    end
-    for (int i = 0; i < LANES; i++) begin
-      taken[i] = pick[0][i] | pick[1][i] | pick[2][i] | pick[3][i];
     end
   end
 
@@ -211,52 +209,51 @@ module push_compact #(
   assign queue_push_count = total;
   assign queue_push_cells = {selected[3], selected[2], selected[1], selected[0]};
 
-  // Keep the claims that were not taken
-  logic [7:0] remaining [LANES];
-  logic       remaining_any;
-
-  always_comb begin
-    remaining_any = 1'b0;
-    for (int i = 0; i < LANES; i++) begin
-      remaining[i] = source_mask[i] & ~taken[i];
-      remaining_any = remaining_any | (remaining[i] != 8'd0);
-    end
-  end
-
-  logic       fifo_pop;
+  // Write every PUSH cycle into the first free entry and count it only
+  // when it has claims. An entry without claims lies beyond the count, so
+  // the late claim test steers no write.
   logic [2:0] fifo_slot_free;
 
-  assign fifo_pop = ~fifo_empty & ~remaining_any;
   assign fifo_slot_free = fifo_count - {2'd0, fifo_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= 3'd0;
+      consumed <= 5'd0;
     end else begin
       fifo_count <= fifo_slot_free + {2'd0, live_claims};
+      if (fifo_pop || fifo_empty) begin
+        consumed <= 5'd0;
+      end else begin
+        consumed <= consumed + {2'd0, total};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (live_claims && fifo_slot_free == e[2:0]) begin
+      if (push_any && fifo_slot_free == e[2:0]) begin
         for (int i = 0; i < LANES; i++) begin
-          fifo_mask[e][i] <= lane_valid[i] ? lane_order[8 * i +: 8] : 8'd0;
+          fifo_mask[e][i] <= entering_mask[i];
+          fifo_total[e][i] <= entering_total[i];
           fifo_channel[e][i] <= lane_channel[7 * i +: 7];
           fifo_slot[e][i] <= lane_slot[7 * i +: 7];
+          for (int o = 0; o < 8; o++) begin
+            fifo_rank[e][i][o] <= entering_rank[i][o];
+          end
         end
         fifo_parity[e] <= ~push_generation[0];
       end else if (fifo_pop && e < DEPTH - 1) begin
         for (int i = 0; i < LANES; i++) begin
           fifo_mask[e][i] <= fifo_mask[e + 1][i];
+          fifo_total[e][i] <= fifo_total[e + 1][i];
           fifo_channel[e][i] <= fifo_channel[e + 1][i];
           fifo_slot[e][i] <= fifo_slot[e + 1][i];
+          for (int o = 0; o < 8; o++) begin
+            fifo_rank[e][i][o] <= fifo_rank[e + 1][i][o];
+          end
         end
         fifo_parity[e] <= fifo_parity[e + 1];
-      end else if (e == 0 && !fifo_empty) begin
-        for (int i = 0; i < LANES; i++) begin
-          fifo_mask[0][i] <= remaining[i];
-        end
       end
     end
   end

@@ -67,7 +67,8 @@ module seed_control #(
   output logic [15:0]        seed_peak
 );
 
-  // Age of each head seed in ticks
+  // Age of each head seed in ticks. A seed expires when its age and BACK
+  // reach 127, which is an age of at least 127 - BACK, or ~BACK.
 
   logic [6:0] head_channel [4];
   logic [7:0] head_tick [4];
@@ -80,7 +81,7 @@ module seed_control #(
       head_channel[i] = seed_head_entry[15 * i +: 7];
       head_tick[i] = seed_head_entry[15 * i + 7 +: 8];
       age[i] = open_tick[7:0] - head_tick[i];
-      expired[i] = ({1'b0, age[i]} + {2'd0, back}) >= 9'd127;
+      expired[i] = age[i] >= {1'b0, ~back};
       ready[i] = age[i] > {1'b0, ahead};
     end
   end
