@@ -241,8 +241,6 @@ module growth_lane (
   logic [10:0]        q_xx;
   logic [10:0]        q_yy;
   logic signed [11:0] q_xy;
-  logic signed [18:0] q_dx;
-  logic signed [18:0] q_dy;
 
   always_comb begin
     logic [8:0][11:0] q;
@@ -288,8 +286,43 @@ module growth_lane (
     end
   end
 
-  assign q_dx = total_dx * $signed({1'b0, total_q});
-  assign q_dy = total_dy * $signed({1'b0, total_q});
+  // Products of the sums with the popped cell's offsets
+  logic               product_valid;
+  logic [10:0]        product_q;
+  logic signed [11:0] product_qx;
+  logic signed [11:0] product_qy;
+  logic [10:0]        product_qxx;
+  logic [10:0]        product_qyy;
+  logic signed [11:0] product_qxy;
+  logic signed [7:0]  product_dx;
+  logic signed [7:0]  product_dy;
+  logic signed [18:0] product_qdx;
+  logic signed [18:0] product_qdy;
+  logic signed [17:0] product_cross;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= total_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_valid) begin
+      product_q <= total_q;
+      product_qx <= total_qx;
+      product_qy <= total_qy;
+      product_qxx <= total_qxx;
+      product_qyy <= total_qyy;
+      product_qxy <= total_qxy;
+      product_dx <= total_dx;
+      product_dy <= total_dy;
+      product_qdx <= total_dx * $signed({1'b0, total_q});
+      product_qdy <= total_dy * $signed({1'b0, total_q});
+      product_cross <= total_dy * total_qx;
+    end
+  end
 
   // Scale the sums by the popped cell's offsets from the seed. The widths are
   // exact for offsets up to 127 and 96 and a total of 2040. The seed of a
@@ -310,7 +343,7 @@ module growth_lane (
     if (!rst_n) begin
       scale_valid <= 1'b0;
     end else begin
-      scale_valid <= total_valid | seed_valid;
+      scale_valid <= product_valid | seed_valid;
     end
   end
 
@@ -326,17 +359,17 @@ module growth_lane (
       scale_qyy <= 11'd0;
       scale_dx <= 8'sd0;
       scale_dy <= 8'sd0;
-    end else if (total_valid) begin
-      scale_q <= total_q;
-      scale_sx <= q_dx + total_qx;
-      scale_sy <= q_dy + total_qy;
-      scale_tx <= q_dx + 19'(2 * total_qx);
-      scale_ty <= q_dy + 19'(2 * total_qy);
-      scale_cross <= total_dy * total_qx + total_qxy;
-      scale_qxx <= total_qxx;
-      scale_qyy <= total_qyy;
-      scale_dx <= total_dx;
-      scale_dy <= total_dy;
+    end else if (product_valid) begin
+      scale_q <= product_q;
+      scale_sx <= product_qdx + product_qx;
+      scale_sy <= product_qdy + product_qy;
+      scale_tx <= product_qdx + 19'(2 * product_qx);
+      scale_ty <= product_qdy + 19'(2 * product_qy);
+      scale_cross <= product_cross + product_qxy;
+      scale_qxx <= product_qxx;
+      scale_qyy <= product_qyy;
+      scale_dx <= product_dx;
+      scale_dy <= product_dy;
     end
   end
 
@@ -462,6 +495,6 @@ module growth_lane (
     end
   end
 
-  assign moment_busy = sum_valid | total_valid | scale_valid | square_valid | step_valid | (carry != 5'd0);
+  assign moment_busy = sum_valid | total_valid | product_valid | scale_valid | square_valid | step_valid | (carry != 5'd0);
 
 endmodule

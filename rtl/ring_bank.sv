@@ -109,8 +109,9 @@ module ring_bank #(
   logic [3:0] pending_read;
   logic [3:0] pending_early;
   logic       last_insert_valid;
-  logic [8:0] last_insert_addr;
+  logic       last_insert_hit;
   logic [3:0] last_insert_mask;
+  logic [8:0] next_push_addr;
   logic [3:0] pending;
 
   always_comb begin
@@ -136,15 +137,18 @@ module ring_bank #(
     end
   end
 
+  // Compare an insert with the next PUSH address one cycle early, because
+  // the claims that decide the insert arrive late in PUSH.
+  assign next_push_addr = read_pending ? read_pending_addr : push_addr;
+
   always_ff @(posedge clk) begin
+    last_insert_hit <= insert_addr == next_push_addr;
     if (insert) begin
-      last_insert_addr <= insert_addr;
       last_insert_mask <= insert_mask;
     end
   end
 
-  assign pending = pending_early
-                 | ((last_insert_valid && last_insert_addr == push_addr) ? last_insert_mask : 4'd0);
+  assign pending = pending_early | ((last_insert_valid && last_insert_hit) ? last_insert_mask : 4'd0);
   assign available = flags & ~pending;
 
   always_comb begin
@@ -176,18 +180,21 @@ module ring_bank #(
   assign write_data = mark_write ? 32'd0 : ingest_data;
 
   // Insert the claims of this PUSH cycle or the mark of a new seed
-  logic start_select;
+  logic       start_select;
+  logic [3:0] push_claim;
 
   assign start_select = start_mark_valid & (start_mark_bank == BANK);
-  assign insert = start_select | (push_valid & (claim_mask != 4'd0));
+  assign push_claim = push_valid ? claim_mask : 4'd0;
+  assign insert = start_select | (push_claim != 4'd0);
   assign insert_addr = start_select ? start_mark_addr : push_addr;
-  assign insert_mask = start_select ? start_mark_mask : claim_mask;
+  assign insert_mask = start_select ? start_mark_mask : push_claim;
 
   // Merge claims on a word that already waits for its mark, except into the
   // mark being written this cycle. This saves port-0 cycles for the ingest.
   logic [3:0] merge_hit;
   logic       merge;
   logic       append;
+  logic       load_tail;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -197,6 +204,11 @@ module ring_bank #(
 
   assign merge = insert & (merge_hit != 4'd0);
   assign append = insert & ~merge;
+
+  // Steer the entry writes without the late claims. A free tail entry takes
+  // the address and mask of every possible insert, and it only becomes valid
+  // with the append. A merge of an empty mask changes nothing.
+  assign load_tail = (start_select | push_valid) & (merge_hit == 4'd0) & ~entry_valid[tail];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,10 +231,10 @@ module ring_bank #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (append && e[1:0] == tail) begin
+      if (load_tail && e[1:0] == tail) begin
         entry_addr[e] <= insert_addr;
         entry_mask[e] <= insert_mask;
-      end else if (merge && merge_hit[e]) begin
+      end else if (merge_hit[e]) begin
         entry_mask[e] <= entry_mask[e] | insert_mask;
       end
     end
