@@ -353,9 +353,13 @@ def case_edges():
     case.emit_map(cells, ks + ahead + 2)
     case.flush()
 
-    # ticks wrapping from slot 127 to slot 0 and tick numbers passing 256
+    # ticks wrapping from slot 127 to slot 0 and tick numbers passing 256, reached through
+    # ticks of one faint hit in the last word, which run at the pace of the ring writes
+    case.marker(2)
     while case.tick < 248:
-        case.emit_tick()
+        case.emit_tick({127: 5})
+    case.flush()
+    case.marker(3)
     cells = {}
     for k in range(0, 16):
         put(cells, k, 30 + k // 2, 45)
@@ -422,6 +426,37 @@ def branching_tree(forks, charge=30, seed_charge=80):
     return shape
 
 
+def centred_rectangle(width, height, charge, seed_charge):
+    shape = {(k, c): charge for k in range(height) for c in range(width)}
+    shape[(height // 2, width // 2)] = seed_charge
+    return shape
+
+
+def boundary_charges(width, height):
+    """Charges of a centred rectangle whose spread test meets SPREAD_THR exactly.
+
+    The seed sits at the centre, so B is 0 and the narrow axis alone sets the result. The
+    threshold 16 * S_yy / S_0 of the narrow axis must be a whole number, and of the charges
+    that give one the largest total is taken, to drive the upper bits of the products.
+    """
+    def squares(length):
+        return 2 * sum(step * step for step in range(1, (length - 1) // 2 + 1))
+
+    best = None
+    for charge in range(9, 49):
+        for seed_charge in range(49, 256):
+            s0 = charge * (width * height - 1) + seed_charge
+            narrow = charge * width * squares(height)
+            if (16 * narrow) % s0:
+                continue
+            threshold = 16 * narrow // s0
+            if 2 <= threshold <= 4095 and (best is None or s0 > best[0]):
+                best = (s0, charge, seed_charge, threshold)
+    if best is None:
+        raise SystemExit('no exact spread boundary for a %d by %d rectangle' % (width, height))
+    return best[1:]
+
+
 def case_thresholds():
     case = Case('thresholds', 105)
     case.begin()
@@ -462,6 +497,28 @@ def case_thresholds():
     place(cells, hollow_rectangle(6, 6, 30, 35, 80), 0, 52)
     case.emit_map(cells)
     case.flush()
+
+    # spread exactly at the threshold and one step inside it, from small sums to large ones
+    for width, height in ((5, 3), (9, 7), (15, 13), (21, 19), (31, 29), (33, 31)):
+        charge, seed_charge, spread_thr = boundary_charges(width, height)
+        for threshold in (spread_thr, spread_thr - 1):
+            case.configure([(rm.ADDR_SPREAD, threshold)])
+            cells = {}
+            place(cells, centred_rectangle(width, height, charge, seed_charge), 0, 2)
+            place(cells, centred_rectangle(height, width, charge, seed_charge), 0, 4 + width)
+            case.emit_map(cells)
+            case.flush()
+
+    # the same with every cell at seed level, so that the region grows from its first corner
+    for width, height, charge in ((8, 5, 61), (11, 7, 100), (14, 10, 131), (16, 13, 200), (17, 14, 255)):
+        spread_thr = 4 * (height * height - 1) // 3
+        for threshold in (spread_thr, spread_thr - 1):
+            case.configure([(rm.ADDR_SPREAD, threshold)])
+            cells = {}
+            place(cells, {(k, c): charge for k in range(height) for c in range(width)}, 0, 2)
+            place(cells, {(k, c): charge for k in range(width) for c in range(height)}, 0, 4 + width)
+            case.emit_map(cells)
+            case.flush()
 
     case.finish()
     return case
@@ -537,6 +594,30 @@ def case_lanes():
         put(cells, 2, seed_channel, 30)
     case.emit_map(cells, 5)
     case.flush()
+
+    # three arms from one seed, so that each generation holds three cells, two of them in one tick
+    # and eight or more channels apart
+    for round_index in range(6):
+        cells = {}
+        for index, centre in enumerate((14, 46, 78, 110)):
+            k = 1 + (round_index + index) % 3
+            c = centre + (round_index + 2 * index) % 4
+            for step in range(1, 13):
+                put(cells, k, c - step, 30)
+                put(cells, k, c + step, 30)
+                put(cells, k + step, c, 30)
+            put(cells, k, c, 90)
+        case.emit_map(cells, 16)
+        case.flush()
+
+    # solid blocks grown through the queue alone, so that the frontier wraps its 1536 entries
+    case.configure([(rm.ADDR_CTRL, 1)])
+    for width in (40, 37, 43, 34):
+        cells = {(k, 20 + c): rng.randint(10, 45) for k in range(33) for c in range(width)}
+        cells[(16, 20 + width // 2)] = 160
+        case.emit_map(cells, 33)
+        case.flush()
+    case.configure([(rm.ADDR_CTRL, 0)])
 
     case.finish()
     return case

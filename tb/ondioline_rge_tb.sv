@@ -821,8 +821,15 @@ module ondioline_rge_tb;
     check_configuration();
   endtask
 
-  // Throughput: cycles between markers 2 and 3 over the hit_last transfers between them
-  task automatic report_tick_cycles(input string figure);
+  // Throughput: cycles between markers 2 and 3 over the hit_last transfers between them.
+  // The workload must keep up with the 40-cycle sample tick. Ticks of one hit must run at
+  // the least time a tick, the 32 ring writes, because their input costs no cycle.
+  localparam real TICK_LIMIT = 40.0;
+  localparam real SPARSE_TICK_LIMIT = 32.0;
+
+  task automatic report_tick_cycles(input string figure, input real limit);
+    real figure_value;
+
     if (!window_started || !window_stopped) begin
       fail("the case has no throughput window (markers 2 and 3)");
       return;
@@ -833,8 +840,55 @@ module ondioline_rge_tb;
     end
     $display("[tb] throughput window: %0d cycles, %0d ticks, %0d cycles with hit_ready low on an offer, last transfer %0d cycles before marker 3",
              window_stop_cycle - window_start_cycle, window_ticks, window_waits, window_stop_cycle - window_last_transfer);
-    $display("FIGURE %s %0.2f", figure, real'(window_stop_cycle - window_start_cycle) / real'(window_ticks));
+    figure_value = real'(window_stop_cycle - window_start_cycle) / real'(window_ticks);
+    $display("FIGURE %s %0.2f", figure, figure_value);
+    if (limit > 0.0 && figure_value > limit)
+      fail($sformatf("%s is %0.2f, above %0.1f cycles a tick", figure, figure_value, limit));
   endtask
+
+  // The spread test takes CLASSIFY_CYCLES, so records that wait behind one another in the
+  // classifier are offered exactly that many cycles apart while rec_ready stays high.
+  localparam int CLASSIFY_CYCLES = 37;
+
+  task automatic check_classifier_spacing();
+    int closest;
+    int spacing;
+
+    closest = CYCLE_LIMIT;
+    for (int index = 1; index < pass_records && index < RECORD_DEPTH; index++) begin
+      spacing = record_offer_cycle[index] - record_offer_cycle[index - 1];
+      if (spacing < closest)
+        closest = spacing;
+    end
+    $display("[tb] closest records offered %0d cycles apart", closest);
+    if (closest != CLASSIFY_CYCLES)
+      fail($sformatf("records of a classifier backlog are offered %0d cycles apart, expected %0d", closest, CLASSIFY_CYCLES));
+  endtask
+
+  // Hold the loop figures. A track along one channel finds its next cell in its own word, and
+  // a zigzag across a word edge finds it by a second request every generation. A track along one
+  // tick mixes both, so it may need no more than the second-request figure.
+  localparam real LOOP_QUEUE = 5.0;
+  localparam real LOOP_BYPASS = 4.0;
+  localparam real LOOP_SECOND = 1.0;
+  localparam real LOOP_TOLERANCE = 0.1;
+
+  function automatic void check_loop(int bypass_off, int position, real slope);
+    real own;
+    real second;
+
+    own = (bypass_off == 1) ? LOOP_QUEUE : LOOP_BYPASS;
+    second = own + LOOP_SECOND;
+    if (position == 1 && (slope < own - LOOP_TOLERANCE || slope > own + LOOP_TOLERANCE))
+      fail($sformatf("BYPASS_OFF %0d: a track in one word grows at %0.2f cycles a generation, expected %0.1f",
+                     bypass_off, slope, own));
+    if (position == 0 && (slope < second - LOOP_TOLERANCE || slope > second + LOOP_TOLERANCE))
+      fail($sformatf("BYPASS_OFF %0d: a track across a word edge grows at %0.2f cycles a generation, expected %0.1f",
+                     bypass_off, slope, second));
+    if (position == 3 && slope > second + LOOP_TOLERANCE)
+      fail($sformatf("BYPASS_OFF %0d: a track along one tick grows at %0.2f cycles a generation, more than %0.1f",
+                     bypass_off, slope, second));
+  endfunction
 
   // Loop cycles: the growth of record latency per generation, from the release of the seed
   // to the offer of the record, fitted over thin regions of one shape. Regions of one shape
@@ -893,6 +947,7 @@ module ondioline_rge_tb;
         slope = (real'(count) * sum_gl - sum_g * sum_l) / (real'(count) * sum_gg - sum_g * sum_g);
         $display("[tb] BYPASS_OFF %0d, seeds at word position %0d: %0d regions of %0d to %0d generations, %0.2f cycles a generation",
                  bypass_off, position, count, shortest, tallest, slope);
+        check_loop(bypass_off, position, slope);
         if (bypass_off == 1) begin
           groups++;
           if (slope > longest)
@@ -995,12 +1050,16 @@ module ondioline_rge_tb;
     check_counters(drops, records, stalls);
 
     if (test_name == "workload") begin
-      report_tick_cycles("tick_cycles");
+      report_tick_cycles("tick_cycles", TICK_LIMIT);
       $display("FIGURE stall_cycles %0d", stalls);
       $display("FIGURE seed_list_peak %0d", records[31:16]);
     end
-    if (test_name == "stress")
-      report_tick_cycles("stress_tick_cycles");
+    if (test_name == "stress") begin
+      report_tick_cycles("stress_tick_cycles", 0.0);
+      check_classifier_spacing();
+    end
+    if (test_name == "edges")
+      report_tick_cycles("sparse_tick_cycles", SPARSE_TICK_LIMIT);
     if (test_name == "track")
       report_loop_cycles();
     if (test_name == "overflow") begin
@@ -1115,6 +1174,12 @@ module ondioline_rge_tb;
     check_configuration();
   endtask
 
+  // rst_n alone is swept over the phases of the configuration handshake and over lengths of
+  // 4 to 7 cycles, each time after the first records of a replay.
+  localparam int ALONE_STEPS = 16;
+  localparam real ALONE_STEP_NS = 7.3;
+  localparam int ALONE_RECORDS = 2;
+
   // rst_n alone and presetn alone in mid-traffic, then a replay after rst_n
   task automatic run_reset_alone();
     int presetn_item;
@@ -1160,6 +1225,25 @@ module ondioline_rge_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     restart_core_mirror();
+
+    $display("[tb] phase: %0d resets of rst_n alone, each after %0d records", ALONE_STEPS, ALONE_RECORDS);
+    for (int step = 0; step < ALONE_STEPS; step++) begin
+      play_case(0, -1, ALONE_RECORDS, 1'b1, stopped);
+      if (stopped < 0)
+        fail("the case ended before the rst_n sweep had its records");
+      hit_idle_values();
+      #(step * ALONE_STEP_NS);
+      @(negedge clk);
+      rst_n = 1'b0;
+      ingest_state = INGEST_RESET;
+      compare_enabled = 1'b0;
+      repeat (4 + step % 4) @(negedge clk);
+      rst_n = 1'b1;
+      restart_core_mirror();
+      if (step % 4 == 0)
+        $display("[tb] reset: rst_n alone for %0d cycles, step %0d", 4 + step % 4, step);
+    end
+
     $display("[tb] reset: rst_n released, case replayed from its start");
     play_case(0, -1, 0, 1'b1, stopped);
     drain_records();
@@ -1170,6 +1254,8 @@ module ondioline_rge_tb;
   localparam real SWEEP_SPAN_NS = 840.0;
   localparam real SWEEP_STEP_NS = 12.1;
   localparam int SWEEP_RECORDS = 2;
+  localparam int SHORT_STEPS = 8;
+  localparam real SHORT_STEP_NS = 5.9;
 
   task automatic run_reset_both();
     int stopped;
@@ -1234,6 +1320,37 @@ module ondioline_rge_tb;
       #(210.0);
       release_both_resets_on_grid();
     end
+
+    // Both resets at their minimum lengths, falling together. The core leaves reset long
+    // before presetn is released and must still start with the reset values, so the write
+    // raises SEED_THR and would remove the seeds of the first tick.
+    $display("[tb] phase: %0d resets of both at their minimum lengths", SHORT_STEPS);
+    for (int step = 0; step < SHORT_STEPS; step++) begin
+      play_case(0, -1, SWEEP_RECORDS, 1'b1, stopped);
+      compare_enabled = 1'b0;
+      if (stopped < 0)
+        fail("the case ended before the short-reset sweep had its records");
+      hit_idle_values();
+      register_write(ADDR_THRESH, 32'h0000_FFFF);
+      register_write(ADDR_CTRL, 32'h0000_0001);
+      settle_configuration();
+      #(step * SHORT_STEP_NS);
+      @(negedge pclk);
+      assert_both_resets();
+      fork
+        begin
+          repeat (4) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join_none
+
+      // Count 5 clk edges, because rst_n falls on a pclk edge
+      repeat (5) @(negedge clk);
+      rst_n = 1'b1;
+      restart_core_mirror();
+    end
+    wait (presetn === 1'b1);
+    repeat (16) @(negedge pclk);
 
     $display("[tb] phase: full case after both resets");
     repeat (4) @(negedge pclk);
