@@ -246,22 +246,27 @@ window are not read.
      - Work
    * - POP
      - 1
-     - Port-1 read of up to four frontier entries, registered in the lanes
-   * - REQUEST
+     - Port-1 read of up to four frontier entries. After the falling edge the
+       two words are registered beside the queue macros
+   * - POP
      - 2
+     - The entries are chosen from those registers and written into the
+       lanes
+   * - REQUEST
+     - 3
      - Word-column requests, window masks, arbitration, bank ``addr1`` and
        ``csb1``
    * - READ
-     - 3
+     - 4
      - Bank read. After the falling edge, each bank compares its four bytes with
        ``GROW_THR`` and registers four flags and the four charges
    * - PUSH
-     - 4
+     - 5
      - Flags through the crossbar to the lanes, duplicate masks, candidates,
        branch test, compaction in age order, mark-table entries, charges to the
        moment slices
    * - WRITE
-     - 5
+     - 6
      - Queue port-0 write. A cell written here can be popped in the next cycle
 
 **Arbitration.** The requests of one cycle are ranked by the age of their cells,
@@ -321,11 +326,16 @@ because compaction inside PUSH measured about 21 ns at the slow corner. The
 push FIFO sits in ``push_compact`` and holds four PUSH cycles of claims, and a
 grant needs room for every PUSH cycle already in flight.
 
-**Loop.** The loop from POP to the next POP of a pushed cell is five cycles,
-and six when the cell is found by a second request: a pop takes entries
-straight from the queue's write register and from a copy of each macro's last
-written word. With the bypass the loop from REQUEST to REQUEST is four cycles,
-five through a second request, because of the compaction stage.
+**Loop.** The loop from POP to the next POP of a pushed cell is six cycles,
+and seven when the cell is found by a second request. A pop of a word written
+in the last two cycles takes it from the queue's write register or from a copy
+of each macro's last written word instead of the macro. The queue's read data
+is registered beside the macros before the entries are chosen, because with
+the choice in the half cycle after the falling edge the path missed by 4.6 ns
+after placement (run r07), and registering it took the block's worst slack
+from -4.56 to -2.45 ns (run r08). With the bypass the loop from REQUEST to
+REQUEST is four cycles, five through a second request, because of the
+compaction stage. The requirement's limit is seven cycles.
 
 Ingest and window stall
 -----------------------
@@ -593,7 +603,10 @@ few more cycles than these figures:
 - the latency of the moment slices and the classifier input at region close;
 - a lane popping in the cycle in which its last request is granted, which the
   model allows;
-- the registered ``hit_ready`` of the skid buffer.
+- the registered ``hit_ready`` of the skid buffer;
+- the RTL's compaction stage and second POP cycle, which the model does not
+  have, and the RTL's streamed seed checks and lack of a generation fence,
+  which the model does not have either.
 
 Verification
 ------------

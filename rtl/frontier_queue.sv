@@ -70,7 +70,7 @@ module frontier_queue (
   assign room_small = room[10:4] == 7'd0;
   assign room_left = room[3:0] - {1'b0, write_count};
   assign queue_full = room == {8'd0, write_count};
-  assign queue_idle = (stored == 11'd0) & (write_count == 3'd0);
+  assign queue_idle = (stored == 11'd0) & (write_count == 3'd0) & ~pop_valid;
 
   // Small counts for the pop, which takes at most four entries
   logic       stored_small;
@@ -210,12 +210,14 @@ module frontier_queue (
     end
   end
 
-  // Take the entries of the read issued last cycle. Words written last cycle
-  // or now come from the shadow and the write register, because the macro
-  // cannot return a word in the cycle that writes it.
+  // Take the entries of the read issued last cycle. They reach the lanes one
+  // cycle later, so the room in the lanes leaves out the entries in flight.
   logic       reading;
   logic [8:0] reading_addr [2];
   logic [2:0] taken;
+  logic [3:0] lane_room;
+
+  assign lane_room = buffer_room - (pop_valid ? {1'b0, pop_count} : 4'd0);
 
   always_comb begin
     logic [2:0] slots;
@@ -224,11 +226,47 @@ module frontier_queue (
     if (stored_small && queued_low < {1'b0, taken}) begin
       taken = queued_low[2:0];
     end
-    if (buffer_room < {1'b0, taken}) begin
-      taken = buffer_room[2:0];
+    if (lane_room < {1'b0, taken}) begin
+      taken = lane_room[2:0];
     end
     if (!reading) begin
       taken = 3'd0;
+    end
+  end
+
+  // Register the macro words as they leave the macros and choose the entries
+  // in the next cycle, because dout1 is valid only after the falling edge and
+  // the lanes are far from the macros. Words written last cycle or now come
+  // from the shadow and the write register instead, because the macro cannot
+  // return a word in the cycle that writes it.
+  logic [31:0] raw_word [2];
+  logic [31:0] forward_word [2];
+  logic [1:0]  forward_select;
+  logic [1:0]  pop_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+      pop_count <= 3'd0;
+    end else begin
+      pop_valid <= taken != 3'd0;
+      pop_count <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      pop_head <= head[1:0];
+      for (int m = 0; m < 2; m++) begin
+        raw_word[m] <= read_data[m];
+        if (frontier_valid_q[m] && frontier_addr[m] == reading_addr[m]) begin
+          forward_select[m] <= 1'b1;
+          forward_word[m] <= shadow_next[m];
+        end else begin
+          forward_select[m] <= shadow_valid[m] && shadow_addr[m] == reading_addr[m];
+          forward_word[m] <= shadow_data[m];
+        end
+      end
     end
   end
 
@@ -237,25 +275,16 @@ module frontier_queue (
     logic [31:0] first_word;
     logic [31:0] next_word;
     for (int m = 0; m < 2; m++) begin
-      if (frontier_valid_q[m] && frontier_addr[m] == reading_addr[m]) begin
-        word[m] = shadow_next[m];
-      end else if (shadow_valid[m] && shadow_addr[m] == reading_addr[m]) begin
-        word[m] = shadow_data[m];
-      end else begin
-        word[m] = read_data[m];
-      end
+      word[m] = forward_select[m] ? forward_word[m] : raw_word[m];
     end
-    first_word = word[head[1]];
-    next_word = word[~head[1]];
-    if (head[0]) begin
+    first_word = word[pop_head[1]];
+    next_word = word[~pop_head[1]];
+    if (pop_head[0]) begin
       pop_cells = {16'd0, next_word, first_word[31:16]};
     end else begin
       pop_cells = {next_word, first_word};
     end
   end
-
-  assign pop_valid = taken != 3'd0;
-  assign pop_count = taken;
 
   // Read the next four entries from the head that follows this cycle
   logic [10:0] head_step [5];

@@ -1,18 +1,20 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named, at 8 threads. Timing is
-at the slow corner (ss, 1.60 V, 100 C) with the long-life derates and 0.375 ns
-setup uncertainty, with ideal clocks, since no clock tree is built yet. Area
-is the synthesized standard-cell area. Hold, DRC and the routed figures wait
-for the clock tree and detailed routing, so their columns read "not run".
+Each row is one run of the flow, at 8 threads. Timing is at the slow corner
+(ss, 1.60 V, 100 C) with the long-life derates and 0.375 ns setup
+uncertainty, with ideal clocks, since no clock tree is built yet. Area is the
+synthesized standard-cell area. Hold and DRC wait for the clock tree and
+detailed routing, so those columns read "not run". Runs r01 to r03 took the
+RTL of the work tree while the units were still being written; the others
+took a clean clone of the commit named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 14 12 12 10 12 8 10
+   :widths: 7 17 13 10 10 8 12 8 9
 
    * - Run
-     - RTL
+     - RTL and flow
      - Stage reached
      - WNS (ns)
      - TNS (ns)
@@ -21,7 +23,7 @@ for the clock tree and detailed routing, so their columns read "not run".
      - DRC
      - Area (mm2)
    * - r01
-     - 05:30 work tree, 4 lanes
+     - work tree 05:30, 4 lanes
      - global placement
      - -33.07
      - -43,302
@@ -30,15 +32,24 @@ for the clock tree and detailed routing, so their columns read "not run".
      - not run
      - 0.58
    * - r02
-     - 06:20 work tree, 4 lanes
+     - work tree 06:20, 4 lanes
+     - detailed placement
+     - -16.36
+     - -23,910
+     - not run
+     - not run
+     - not run
+     - 0.58
+   * - r03
+     - work tree 06:58, Kogge-Stone carries
      - global route
      - -9.36
      - -10,622
      - not run
-     - 46,014 (first 20,000 gcells)
+     - 221,313
      - not run
      - 0.60
-   * - r03
+   * - r04
      - 853de75, 4 lanes
      - global route
      - -7.75
@@ -47,15 +58,57 @@ for the clock tree and detailed routing, so their columns read "not run".
      - 187,473
      - not run
      - 0.60
-   * - r04
+   * - r05
      - f6b56cc, 3 lanes
      - global route
-     - R04_WNS
-     - R04_TNS
+     - -9.35
+     - -5,826
      - not run
-     - R04_OVERFLOW
+     - 136,925
      - not run
      - 0.50
+   * - r06
+     - f6b56cc, flow of 37ac0ab (ABC delay script)
+     - detailed placement
+     - -2.53
+     - -1,904
+     - not run
+     - not run
+     - not run
+     - 0.53
+   * - r07
+     - bacf25e
+     - global route
+     - -4.56
+     - -1,519
+     - not run
+     - 152,095
+     - not run
+     - 0.54
+   * - r08
+     - 40c0cf2 with the queue register of the next commit
+     - detailed placement
+     - -2.45
+     - -444
+     - not run
+     - not run
+     - not run
+     - 0.56
 
-Records of the runs that decided something: r01_synthesis_adders.rst,
-r03_first_placement.rst and r04_three_lanes.rst.
+Records of the runs that decided something:
+
+- r01_synthesis_adders.rst: ripple carries, register merging and placement time (r01 to r03)
+- r04_first_placement.rst: the first placement of the committed RTL on the designed floorplan
+- r05_three_lanes.rst: three lanes and the first pipelining round
+- r06_delay_mapping.rst: ABC's delay script
+- r07_request_shift.rst: the request stage as a shift register, and overflow by region
+- r08_queue_register.rst: the queue's read data registered beside the macros
+
+A placement that held each bank's compare and flag logic in a region beside
+its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the
+region set before global placement the placer diverged (GPL-0305), because
+OpenROAD's global placer treats every region as a fence and counts the
+channel-mouth blockages against it. With the cells moved into the region
+after placement, the bank read closed (-0.02 ns at worst) but the mark-table
+paths fell to -10.36 ns and legalization failed (DPL-0036), because the
+cells' partners stayed in the band.

@@ -48,3 +48,32 @@ about 2.9 ns of repeaters from the macro to the band. A shallower choice
 cannot close that. The read data has to be registered at the queue first,
 which is what the plan's POP stage says, at the cost of a cycle on every pop
 from the macro (run r08).
+
+Global routing overflow by region (flow/ondioline_rge/congestion.tcl)::
+
+    region                           gcells   overflow
+    band                               1970       5621
+    east margin                          18         18
+    north channel 1                     171        325
+    north channel 2                      48         58
+    north channel 3                     149        257
+    north channel 4                     421        967
+    north margin                         33         57
+    north over macro column 1           475        789
+    north over macro column 2          1922       4268
+    north over macro column 3          1837       4067
+    north over macro column 4          1983       3136
+    north over macro column 5           827       1147
+    south channel 1                     435       1823
+    south channel 2                     258        481
+    south channel 3                     275        528
+    south channel 4                     145        339
+    south margin                        136        187
+    south over macro column 1          1051       1598
+    south over macro column 2          2521       5481
+    south over macro column 3          2509       5406
+    south over macro column 4          2237       3337
+    south over macro column 5           561        700
+    west margin                          18         19
+    total                             20000      40609
+    The router writes its first 20000 overflowing gcells only, so the table covers those.

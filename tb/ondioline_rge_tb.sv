@@ -868,7 +868,7 @@ module ondioline_rge_tb;
   // Hold the loop figures. A track along one channel finds its next cell in its own word, and
   // a zigzag across a word edge finds it by a second request every generation. A track along one
   // tick mixes both, so it may need no more than the second-request figure.
-  localparam real LOOP_QUEUE = 5.0;
+  localparam real LOOP_QUEUE = 6.0;
   localparam real LOOP_BYPASS = 4.0;
   localparam real LOOP_SECOND = 1.0;
   localparam real LOOP_TOLERANCE = 0.1;
