@@ -147,6 +147,7 @@ bench:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 function:
+	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function \
 	    | tee $(SIGNOFF_OUT)/function.log
 	@tail -1 $(SIGNOFF_OUT)/function.log | grep -q "SIGNOFF PARTIAL" \
