@@ -226,8 +226,9 @@ operation.
      - Every hit above ``SEED_THR`` enters the seed list, so a later seed on
        the same track starts a new region. The list's bound follows from its
        512 entries and the seed rate (DR-4).
-     - ``thresholds`` run (a shallow track longer than ``GEN_LIMIT``
-       generations), ``workload`` run's seed-list peak fill
+     - ``overflow`` run (a track along one tick over all 128 channels, all
+       seed-level, with ``GEN_LIMIT`` 64, gives two records of 64 cells),
+       ``workload`` run's seed-list peak fill
    * - R2-3
      - A region ends at ``GEN_LIMIT`` with marks still in a bank's table. The
        ingest reuses the slot and writes it first, and the late mark erases a

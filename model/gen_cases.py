@@ -635,6 +635,12 @@ def case_overflow():
             put(cells, k, channel, 30)
         put(cells, 0, channel, 90)
     case.emit_map(cells, 12)
+
+    # a track along one tick over every channel, all seed-level, with a limit of 64 generations: the
+    # seed on channel 64 must start a second region for the rest of the track
+    case.configure([(rm.ADDR_WINDOW, rm.window_word(16, 16, 64))])
+    cells = {(0, c): 90 for c in range(rm.CHANNELS)}
+    case.emit_map(cells, 1)
     case.configure([(rm.ADDR_WINDOW, rm.window_word(16, 16, 1))])
     cells = {}
     place(cells, filled_rectangle(3, 3, 30, (1, 1), 90), 0, 60)
