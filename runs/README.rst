@@ -94,6 +94,21 @@ took a clean clone of the commit named.
      - not run
      - not run
      - 0.56
+   * - r09
+     - 571b8dd, ``make ci`` from a clean clone
+     - global placement
+     - -2.99
+     - -453
+     - not run
+     - not run
+     - not run
+     - 0.56
+
+r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
+and mutants (23 of 30 and 16 of 20), global placement, early sign-off
+(SIGNOFF PARTIAL, lock, taps, sdc, constrained and exceptions passed) and the
+floorplan check (utilization 0.462, outline 1.503:1, band density 0.708 open).
+Its slack is that of global placement, before detailed placement.
 
 Records of the runs that decided something:
 

@@ -9,9 +9,9 @@ block, `ondioline_rge`, in sky130 with the high-density cells and ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, to be closed at 80 MHz at the
 long-life grade.
 
-![Placed block, run r05](doc/images/placed_r05.png)
+![Placed block, run r08](doc/images/placed_r08.png)
 
-The picture is the block after global placement in run r05 (written by
+The picture is the block after detailed placement in run r08 (written by
 `make placed` through flow/lib/picture.py): ten macros in two rows, the
 logic band between them and the four channels.
 
@@ -26,24 +26,29 @@ sign-off checks have not been run. RTL freeze is not declared.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Workload cycles a tick (`tick_cycles`) | at most 40 | 38.69 | bench `+test=workload`, TICK_COMMIT |
-| Growth loop without conflicts (`loop_cycles`) | at most 7 | 6 | bench `+test=track`, TICK_COMMIT |
-| Stress map, every hit seed-level | recorded | 202.18 cycles a tick | bench `+test=stress`, TICK_COMMIT |
-| Bench runs | all pass | 12 of 12 | `make bench`, TICK_COMMIT |
-| Mutants | 26 of 30, 14 of 20 | MUTANT_RESULT | `make function`, MUTANT_COMMIT |
-| Setup at ss with OCV and ageing | WNS 0 | -9.35 ns placed, TNS -5,826 ns (ideal clocks) | r05, f6b56cc |
+| Workload cycles a tick (`tick_cycles`) | at most 40 | 38.92 | bench `+test=workload`, 5cf8af8 |
+| Growth loop without conflicts (`loop_cycles`) | at most 7 | 7 | bench `+test=track`, 5cf8af8 |
+| Stress map, every hit seed-level | recorded | 202.21 cycles a tick | bench `+test=stress`, 5cf8af8 |
+| Bench runs | all pass | 12 of 12 | `make bench`, 5cf8af8 |
+| Mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 16 of 20 | `make ci`, 571b8dd |
+| Setup at ss with OCV and ageing | WNS 0 | -2.45 ns placed, TNS -444 ns, ideal clocks (open) | r08 |
 | Hold at ss and ff | 0 | not run (no clock tree) | |
 | Clock skew, insertion, slew | 0.6 ns, 3.5 ns, 0.35 ns | not run (no clock tree) | |
 | Clock trunk on met3/met4 at double width | all trunk nets | not run (no clock tree) | |
-| Transition and fanout | 0.75 ns data, 16 | 256 slew and 281 capacitance misses placed | r05, f6b56cc |
-| Outline | 1.5:1 | 2485.84 x 1653.76 um, 1.503:1 | r05, f6b56cc |
-| Utilization at the floorplan | 46% | 46.1% | r05, f6b56cc |
-| Band density | at most 65% | 75.0% (open) | r05, f6b56cc |
-| Global route overflow | 0 | 136,925 | r05, f6b56cc |
-| Signals on met1 to met4 | met1 to met4 | set in the flow, not routed yet | r05 |
+| Transition and fanout | 0.75 ns data, 16 | 348 slew and 282 capacitance misses placed | r08 |
+| Outline | 1.5:1 | 2526.78 x 1680.96 um, 1.503:1 | r08 |
+| Utilization at the floorplan | 46% | 46.2% | r09 (`make ci`, 571b8dd) |
+| Band density | at most 65% | 70.8% (open) | r09 (`make ci`, 571b8dd) |
+| Global route overflow | 0 | 152,095 (open) | r07 |
+| Signals on met1 to met4 | met1 to met4 | set in the flow, not routed yet | |
 | Static IR drop | 3% per rail | not run | |
 | DRC and LVS | clean | not run | |
-| Standard cells | about 38,000 | 62,764 synthesized, 0.50 mm2 | r05, f6b56cc |
+| Standard cells | about 38,000 | 70,831 synthesized, 0.56 mm2 (3 lanes); 86,918 placed with taps, scan and buffers | r08, r09 |
+
+The figures of r08 rest on the SRAMs' typical-only timing view scaled by the
+grade scripts' derate, so they are estimates. The bank read, the queue's write
+count into the request stage and the mark-table inserts are the paths still
+short; runs/ gives each with its cause.
 
 runs/ holds the table of runs and a record of each run that decided
 something. signoff/pending lists every open item with its figure.
@@ -65,7 +70,8 @@ runs `signoff run signoff/ondioline_rge.toml --only lock,design,bench,mutants`,
 takes the flow through global placement and fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, runs `signoff run --early` on the placed database, and
-holds the placed design to the floorplan and scan targets.
+holds the placed design to the floorplan and scan targets. On a clean clone
+with 8 threads it took 17 min 36 s (run r09).
 
 | Command | What it does |
 |---|---|
