@@ -236,7 +236,10 @@ operation.
      - High
      - The region holds the ring until every one of its marks is written,
        and the ingest holds ``hit_ready`` low until then.
-     - ``overflow`` run (window stall), ``model/murphi/ring_messages.m``
+     - ``overflow`` run (window stall), ``model/murphi/ring_messages.m``.
+       The exact order of the case, a mark held back by a read of its word
+       when the slot is reused, has no directed test yet, and the message
+       model cannot reach it at its size
    * - R2-4
      - Reset assertion reaches the port flip-flops unsynchronized, or after
        the logic behind them has entered reset.
