@@ -75,4 +75,94 @@ if {$counted >= 20000} {
     puts $out "The router writes its first 20000 overflowing gcells only, so the table covers those."
 }
 close $out
-puts "flow: overflow by region in $report"
+
+# Count the nets that cross the middle of each macro column and the band's edges
+# A net whose pins lie on both sides of a line needs a track across it. Across a column only the
+# band and the margins have tracks, and into a row only the channels and the margins.
+proc track_count {layer_name horizontal low high skip} {
+    global block
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set count 0
+    if {$horizontal} {
+        foreach y [$grid getGridY] {
+            if {$y > $low && $y < $high && ![in_ranges $y $skip]} { incr count }
+        }
+    } else {
+        foreach x [$grid getGridX] {
+            if {$x > $low && $x < $high && ![in_ranges $x $skip]} { incr count }
+        }
+    }
+    return $count
+}
+
+proc in_ranges {value ranges} {
+    foreach range $ranges {
+        if {$value >= [lindex $range 0] && $value <= [lindex $range 1]} { return 1 }
+    }
+    return 0
+}
+
+set lines {}
+foreach column $columns {
+    lappend lines [list vertical [expr {([lindex $column 0] + [lindex $column 1]) / 2}]]
+}
+lappend lines [list horizontal $band_y0] [list horizontal $band_y1]
+set crossings [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        if {!$found} {
+            set box [[$pin getInst] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach pin [$net getBTerms] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    foreach line $lines {
+        lassign $line direction position
+        set values [expr {$direction eq "vertical" ? $xs : $ys}]
+        if {[tcl::mathfunc::min {*}$values] < $position && [tcl::mathfunc::max {*}$values] > $position} {
+            dict incr crossings $line
+        }
+    }
+}
+
+set die [$block getDieArea]
+set rows [list [list [$core yMin] [expr {$band_y0 - 1}]] [list [expr {$band_y1 + 1}] [$core yMax]]]
+set out [open $report a]
+puts $out ""
+puts $out [format "%-30s %8s %8s %8s %8s" "line" nets tracks derated demand]
+foreach line $lines {
+    lassign $line direction position
+    if {$direction eq "vertical"} {
+        set name [format "column at x %.0f" [expr {$position / double($dbu)}]]
+        set along HORIZONTAL
+        set span [list [$die yMin] [$die yMax] $rows]
+    } else {
+        set name [format "band edge at y %.0f" [expr {$position / double($dbu)}]]
+        set along VERTICAL
+        set span [list [$die xMin] [$die xMax] $columns]
+    }
+    set raw 0
+    set derated 0.0
+    foreach {layer adjustment} $layer_adjustments {
+        if {[[[ord::get_db_tech] findLayer $layer] getDirection] ne $along} continue
+        set count [track_count $layer [expr {$along eq "HORIZONTAL"}] {*}$span]
+        incr raw $count
+        set derated [expr {$derated + $count * (1.0 - $adjustment)}]
+    }
+    set nets [expr {[dict exists $crossings $line] ? [dict get $crossings $line] : 0}]
+    puts $out [format "%-30s %8d %8d %8.0f %7.0f%%" $name $nets $raw $derated [expr {100.0 * $nets / $derated}]]
+}
+close $out
+puts "flow: overflow by region and crossings of the columns and band edges in $report"

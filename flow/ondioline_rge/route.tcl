@@ -2,10 +2,10 @@
 
 # Derate the lower layers, where the cells' pins and the rails take tracks. Settings that halved
 # detailed routing on a sky130 block with SRAMs, read here only by the router.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Fillers, largest first, and the router's iteration limit and threads
 # Global routing asks for 108% of the derated tracks (run r11), so further iterations would not
