@@ -6,9 +6,27 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $block_dir/route.tcl
 
-# Route once, and report overflow by region
-set report $build_dir/congestion.rpt
+# Route once for the parasitics of hold repair
+global_route -congestion_iterations 10 -allow_congestion -verbose
+
+# Repair hold on the global routes, in both modes, and route again
+# The clock stage repairs hold on placement estimates alone, and the routed tree's detours then left
+# -0.41 ns at sign-off (run r18). An incremental route after each buffer took over 15 minutes for
+# the first of 72 endpoints in this congestion, so the block is routed once more instead.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin
+read_constraints
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
 global_route -congestion_iterations 10 -congestion_report_file $build_dir/congestion_cells.txt -allow_congestion -verbose
+
+# Report overflow by region
+set report $build_dir/congestion.rpt
 source $block_dir/congestion.tcl
 
 # Give the clock trunk its double width and spacing for the detailed router
@@ -18,7 +36,6 @@ source flow/grade/clock_ndr.tcl
 assign_clock_trunk_rule
 
 # Report timing on the global routes
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -global_routing
 set report $build_dir/groute_timing.rpt

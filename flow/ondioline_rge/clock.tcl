@@ -16,7 +16,6 @@ set macro_reach 150
 set balance_rounds 6
 set balance_step 0.1
 set balance_slew 0.3
-set hold_margin 0.05
 
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -69,6 +69,9 @@ set supply_layers {met4 met5}
 set port_buffer sky130_fd_sc_hd__buf_4
 set placement_density 0.60
 
+# Hold repair, at the clock stage and on the global routes
+set hold_margin 0.05
+
 # Pins by edge, the south ones by channel from west to east
 set west_pins {hit_*}
 set east_pins {rec_*}
