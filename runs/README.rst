@@ -197,6 +197,69 @@ took a clean clone of the commit named.
      - not run
      - not run
      - 0.47
+   * - r20
+     - 1177174
+     - global route
+     - -2.51
+     - -840
+     - -0.18
+     - 249,756
+     - not run
+     - 0.47
+   * - r21
+     - r20 without gain buffering before placement
+     - detailed placement
+     - -2.75
+     - -540
+     - not run
+     - not run
+     - not run
+     - 0.47
+   * - r22
+     - r20's clock stage, hold repaired on the global routes (3b385be)
+     - global route
+     - -2.22
+     - -817
+     - +0.02
+     - 251,262
+     - not run
+     - 0.47
+   * - r23
+     - r20's clock stage, no layer derates (diagnostic)
+     - global route
+     - -2.38
+     - -1,206
+     - -0.30
+     - 146,926
+     - not run
+     - 0.47
+   * - r24
+     - r20's clock stage, clock nets alone (diagnostic)
+     - clock nets routed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 13
+     - 0.47
+   * - r25
+     - r24 with a buffer ahead of each SRAM clock pin
+     - clock nets routed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 13
+     - 0.47
+   * - r26
+     - r20 at 30% utilization (diagnostic)
+     - global route
+     - -2.26
+     - -1,417
+     - -0.18
+     - 110,631
+     - not run
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -208,6 +271,11 @@ r10's slack is that of the repaired clock tree with placement parasitics,
 and r11's, r12's and r18's that of sign-off on the extracted layout. Their overflow
 is the global router's total over all layers, and their DRC count the
 detailed router's violations after its second pass.
+
+The slack of r20, r22, r23 and r26 is that of the global routes, with their
+parasitics, and r21's that of detailed placement. r24 and r25 routed only the
+clock nets, so their DRC column counts the detailed router's violations on
+those alone.
 
 Records of the runs that decided something:
 
@@ -222,6 +290,7 @@ Records of the runs that decided something:
 - r12_flow_fixes.rst: the three flow faults of r11 mended, and the second whole sign-off
 - r13_area_and_placement.rst: where the cell area grows, virtual timing repair, the band region and the shared moment accumulator (r13 to r17)
 - r18_release.rst: the release run, its first sign-off stopped by clock nets named like their buffers, and the second (r18; r19 is the placement of the change held back from it)
+- r20_band_crossings.rst: the nets across the macro columns against their tracks, gain buffering, hold on the global routes, the raw tracks, the clock routed alone and 30% utilization (r20 to r26)
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the
