@@ -314,17 +314,26 @@ exhaustively for three lanes (the model is not part of the repository).
        closes every region, with records equal to the model's. No run stops
        the gate with records in a FIFO on purpose
    * - A-3
-     - A rejected variant (FIFOs of four, no straight path) gave a record for
-       the seed at tick 15 where the model has tick 12, although no FIFO
-       overflowed. A record may change with stall timing only through seed
-       ageing or a frontier overflow.
-     - High
-     - Open. The variant was set aside before its seed drops were read, and
-       the cause was not traced. The kept design matches the model in every
-       run. The bench cannot force ``room`` low, since it may not reach
-       inside the block
-     - All bench runs on the kept design (records compared). No run injects
-       stalls at ``room``
+     - A rejected variant (FIFOs of four, no straight path, grants held while
+       any FIFO held a record) gave a record for the seed at tick 15 where the
+       model has tick 12, although no FIFO overflowed. A record may change
+       with stall timing only through seed ageing or a frontier overflow.
+     - Medium
+     - Closed as seed ageing, the rule of the ingest and window stall. The
+       variant's slower growth built a backlog of about 59 ticks, and while
+       region (16, 11) held the ingest at its hold tick, three seeds of tick
+       12 aged out (``seed_drops`` 3, no overflow), so the region of (9, 12)
+       grew from (9, 15). With expiry turned off the same variant matched all
+       100 workload records. The kept design's oldest workload seed is 55 of
+       111 ticks. Any region that holds the ingest at its hold tick still
+       drops the waiting seeds of its own tick and of the next one, whose
+       window is intact until one more tick opens. The model does not predict
+       such drops, and no bench case covers them
+     - ``workload`` on the variant, with and without expiry, and simulation
+       probes outside the repository: ``room`` forced low in random bursts on
+       the kept design (every changed record traced to a dropped seed) and a
+       map from the ``overflow`` case's stall band with two lone seeds, both
+       dropped
    * - A-4
      - ``room`` is registered, so a grant sees the counts of the cycle before,
        and five records (four earlier grants and its own) can still reach a
