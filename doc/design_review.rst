@@ -353,12 +353,25 @@ exhaustively for three lanes (the model is not part of the repository).
        cell's pop-to-push loop can take 14 cycles against the 7 of the
        requirement.
      - Medium
-     - Open. ``loop_cycles`` (7) is measured on the ``track`` case, in which
-       ``room`` never falls. A sum stage that takes a record from every lane
-       in one cycle would remove the stall at the cost of area. In the
-       workload ``room`` is low for 49 cycles and ``tick_cycles`` is 39.15
-     - ``track`` run (``loop_cycles``), ``workload`` run (``tick_cycles``).
-       No run measures the loop during a stall
+     - Open. A simulation probe outside the repository timed every cell from
+       POP to the WRITE of its last pushed neighbour. In ``workload``, 6,627
+       of 11,535 cells took more than 7 cycles (at most 22): 5,750 waited on
+       a bank conflict, 113 on ``room`` (low for 48 cycles, in bursts of at
+       most 7), and for 5 of them ``room`` was the only cause (8 to 14
+       cycles). Another 856 took up to 13 cycles with neither, behind older
+       cells of a wide generation or on a full mark table, push FIFO or
+       compaction stage; the 24 of them with no older cell ahead took 8. On
+       ``track`` every cell takes 6 or 7 cycles, and with ``room`` forced low
+       for 14 cycles in every 97 its loops reached 21. The limit therefore
+       holds only for a cell that meets no stall and waits on no older cell,
+       which is what ``loop_cycles`` measures. A sum stage that takes a record
+       from every lane in one cycle would remove the ``room`` stall at the
+       cost of area, and the requirement would still need to name the stalls
+       that it excludes
+     - ``track`` run (``loop_cycles`` 7), ``workload`` run (``tick_cycles``
+       39.15), and probe runs of ``workload``, ``track``, ``track25`` and
+       ``stress`` with and without ``room`` forced low. No bench case checks
+       the loop of a single cell during a stall
    * - A-6
      - The accumulator has no place in the floorplan, and three new paths
        have no timing: the 234-bit record bus from the lanes, ``room`` into
