@@ -339,7 +339,10 @@ the choice in the half cycle after the falling edge the path missed by 4.6 ns
 after placement (run r07), and registering it took the block's worst slack
 from -4.56 to -2.45 ns (run r08). With the bypass the loop from REQUEST to
 REQUEST is four cycles, five through a second request, because of the
-compaction stage. The requirement's limit is seven cycles.
+compaction stage. The requirement's limit is seven cycles, and it holds for a
+cell that meets no stall. A cell waits longer behind a bank conflict, older
+cells of its generation, a full mark table, push FIFO or compaction stage, or
+a low ``room`` of the moment accumulator (design review, row A-5).
 
 Ingest and window stall
 -----------------------
