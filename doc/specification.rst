@@ -911,13 +911,15 @@ The self-checking testbench offers each transfer as soon as the last one is
 taken, unless the case says otherwise, and compares every record with the
 expected one.
 
-The mutants check of the sign-off leaves four survivors, each worked through
-by hand on a mutated copy of the RTL. Two make the request stage find a
-false bank conflict between two lanes (``growth_request.sv`` line 168). The
-cell then waits one cycle, and its arm stays a cycle behind without meeting
-the others again, so only one region's latency changes, by one cycle, which
-the specification does not fix. The workload reads 39.48 and 39.24 cycles a
-tick with them, within the limit of 40. One turns off the merging of marks
+The mutants check of the sign-off leaves three survivors in run r27, all in
+its control draw, each worked through by hand on a mutated copy of the RTL
+(run r18 left a fourth, in the other draw). One makes the request stage find
+a false bank conflict between two lanes (``growth_request.sv`` line 168).
+The cell then waits one cycle, and its arm stays a cycle behind without
+meeting the others again, so only one region's latency changes, by one
+cycle, which the specification does not fix. The workload read 39.48 and
+39.24 cycles a tick with the two such mutants of run r18, within the limit
+of 40. One turns off the merging of marks
 in bank 0's table. Records cannot change, because every matching entry is
 ORed into the pending mask, and no case yet moves a cycle figure with it.
 One lets ``BACK`` follow the held copy of the configuration in the two or

@@ -260,6 +260,15 @@ took a clean clone of the commit named.
      - 110,631
      - not run
      - 0.47
+   * - r27
+     - 3b385be (clean clone), ``make signoff`` and ``make handoff``
+     - GDS and the whole sign-off
+     - -3.18
+     - -1,680
+     - +0.018 (func and shift)
+     - 251,262
+     - 1,653,949
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -268,7 +277,7 @@ floorplan check (utilization 0.462, outline 1.503:1, band density 0.708 open).
 Its slack is that of global placement, before detailed placement.
 
 r10's slack is that of the repaired clock tree with placement parasitics,
-and r11's, r12's and r18's that of sign-off on the extracted layout. Their overflow
+and r11's, r12's, r18's and r27's that of sign-off on the extracted layout. Their overflow
 is the global router's total over all layers, and their DRC count the
 detailed router's violations after its second pass.
 
@@ -291,6 +300,7 @@ Records of the runs that decided something:
 - r13_area_and_placement.rst: where the cell area grows, virtual timing repair, the band region and the shared moment accumulator (r13 to r17)
 - r18_release.rst: the release run, its first sign-off stopped by clock nets named like their buffers, and the second (r18; r19 is the placement of the change held back from it)
 - r20_band_crossings.rst: the nets across the macro columns against their tracks, gain buffering, hold on the global routes, the raw tracks, the clock routed alone and 30% utilization (r20 to r26)
+- r27_last_whole_run.rst: the whole run of main with hold repaired on the global routes, against the release run r18
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the
