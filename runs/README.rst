@@ -269,6 +269,15 @@ took a clean clone of the commit named.
      - 251,262
      - 1,653,949
      - 0.47
+   * - r28
+     - r20 with the moment accumulator in one region of the band
+     - global placement (detailed placement failed, DPL-0036)
+     - -3.74
+     - -1,314
+     - not run
+     - not run
+     - not run
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -282,7 +291,8 @@ is the global router's total over all layers, and their DRC count the
 detailed router's violations after its second pass.
 
 The slack of r20, r22, r23 and r26 is that of the global routes, with their
-parasitics, and r21's that of detailed placement. r24 and r25 routed only the
+parasitics, r28's that of global placement, and r21's that of detailed
+placement. r24 and r25 routed only the
 clock nets, so their DRC column counts the detailed router's violations on
 those alone.
 
@@ -299,7 +309,7 @@ Records of the runs that decided something:
 - r12_flow_fixes.rst: the three flow faults of r11 mended, and the second whole sign-off
 - r13_area_and_placement.rst: where the cell area grows, virtual timing repair, the band region and the shared moment accumulator (r13 to r17)
 - r18_release.rst: the release run, its first sign-off stopped by clock nets named like their buffers, and the second (r18; r19 is the placement of the change held back from it)
-- r20_band_crossings.rst: the nets across the macro columns against their tracks, gain buffering, hold on the global routes, the raw tracks, the clock routed alone and 30% utilization (r20 to r26)
+- r20_band_crossings.rst: the nets across the macro columns against their tracks, gain buffering, hold on the global routes, the raw tracks, the clock routed alone, 30% utilization and the accumulator in one region (r20 to r26, r28)
 - r27_last_whole_run.rst: the whole run of main with hold repaired on the global routes, against the release run r18
 
 A placement that held each bank's compare and flag logic in a region beside

@@ -1,5 +1,5 @@
-r20 to r26: the wires across the macro columns, hold on the global routes and the tree alone
-=========================================================================================
+r20 to r26 and r28: the wires across the macro columns, hold on the global routes and the tree alone
+====================================================================================================
 
 Run r20 took main at 1177174 (r18's flow with the frontier's registered queue
 limit) from a clean clone to global routing. Runs r21 to r26 start from its
@@ -229,6 +229,44 @@ of 123 um. Global routing still overflowed by 110,631 (74.4% of the derated
 tracks in use), and the middle column carried 1,533 nets across 1,141
 derated tracks. The extra room spread the units further along the band. The
 specification's outline is unchanged.
+
+r28: the moment accumulator held in one region
+-----------------------------------------------
+
+The picture of r27 shows the accumulator in two parts, more than 1,000 um
+apart. r28 put its 15,557 cells (165,665 um2, given their unit by
+flow/lib/units.tcl) in an INCLUSIVE region of the band from x = 800 to 1900
+um (262,878 um2), ahead of global placement on r20's database. Global
+placement finished (setup -3.74 ns against -4.74 ns), but detailed placement
+stopped with DPL-0036 on the repair buffers that the region left no room
+for. The crossing report on the two global placements:
+
+.. list-table:: Nets across each line after global placement
+   :header-rows: 1
+
+   * - Line
+     - r20
+     - r28
+   * - Column 2
+     - 1,161
+     - 1,401
+   * - Column 3
+     - 1,307
+     - 1,174
+   * - Column 4
+     - 824
+     - 1,193
+   * - South band edge
+     - 1,392
+     - 1,401
+   * - North band edge
+     - 1,222
+     - 1,902
+
+The region moved other units out of the band into the north channels, and
+the crossings rose. It was not kept. The counts after global placement are
+lower than after the repair of detailed placement (r20: 1,469, 1,659 and
+1,170 on the global routes), because the repair buffers split long nets.
 
 What was not done
 -----------------
