@@ -31,7 +31,7 @@ every corner, the port registers' skew passes, and the worst setup path went
 from -6.10 to -3.18 ns. What is open has one cause. The band and the
 margins give 1,220 tracks (813 after the router's derates) across each of the
 three middle macro columns, and the placed netlist needs 1,170 to 1,659 nets
-across them (runs r20 to r26). No placement of this kind can route that, and
+across them (runs r20 to r28). No placement of this kind can route that, and
 neither a 30% outline nor the raw tracks removed the overflow. Closing the
 block needs an architecture change that keeps each unit short along the
 band or cuts the buses between units, with its own review.
