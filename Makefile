@@ -14,7 +14,7 @@ STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
 .PHONY: unit-pictures all grade synth floorplan scan pdn place placed cts groute route final signoff ci-place check-floorplan test-floorplan-check \
-        bench function cases-check model ci FORCE
+        bench function cases-check mutant-r23 model ci FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -219,13 +219,52 @@ function:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases/gen.log
-	diff -r -x '*.log' tests/cases build/cases/ | grep -v -E "^Only in tests/cases: .*[.](tcl|py)$$" | grep . \
+	diff -r -x '*.log' tests/cases build/cases/ | grep -v -E "^Only in tests/cases: .*[.](tcl|py|patch)$$" | grep . \
 	    && { echo "cases-check: tests/cases differs from the generator's output"; exit 1; } || true
 	@for stim in tests/cases/*.stim; do \
 	    python3 model/rge_model.py $$stim --exp $${stim%.stim}.exp > build/cases/$$(basename $$stim .stim).model.log \
 	        || { echo "cases-check: the model disagrees with $${stim%.stim}.exp"; exit 1; }; \
 	done
 	@echo "cases-check: $$(ls tests/cases/*.stim | wc -l) cases regenerate and match the model"
+
+# The window hold without its pending-mark term (Design review, row R2-3), applied to a copy of the
+# RTL. The run that plays slot_reuse must fail on it, so the target fails when that run passes.
+MUTANT_PATCH ?= tests/cases/mutant_r23.patch
+MUTANT_DIR := build/mutant_r23
+MUTANT_RUN := +test=overflow +then=slot_reuse
+KIT_CELLS := $(KIT)/sky130_fd_sc_hd/verilog
+SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+
+mutant-r23:
+	@for file in $(MUTANT_PATCH) $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v $(SRAM_MODEL); do \
+	    test -f $$file || { echo "mutant-r23: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/rtl
+	@echo "mutant-r23: applying $(MUTANT_PATCH)"
+	patch -d $(MUTANT_DIR) -p1 < $(MUTANT_PATCH) > $(MUTANT_DIR)/patch.log \
+	    || { cat $(MUTANT_DIR)/patch.log; echo "mutant-r23: the patch does not apply"; exit 1; }
+	@echo "mutant-r23: copying the SRAM model with its report of every access turned off"
+	sed 's/parameter VERBOSE = 1 *;/parameter VERBOSE = 0 ;/' $(SRAM_MODEL) > $(MUTANT_DIR)/sram_model.v
+	@grep -q 'parameter VERBOSE = 0 ;' $(MUTANT_DIR)/sram_model.v \
+	    || { echo "mutant-r23: the SRAM model no longer has the expected VERBOSE line"; exit 1; }
+	@echo "mutant-r23: building the bench on the patched copy, log in $(MUTANT_DIR)/build.log"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --top-module ondioline_rge_tb --Mdir $(MUTANT_DIR)/obj -o bench -j $(THREADS) \
+	    $(MUTANT_DIR)/sram_model.v $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v \
+	    $(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) tb/ondioline_rge_tb.sv > $(MUTANT_DIR)/build.log 2>&1 \
+	    || { tail -20 $(MUTANT_DIR)/build.log; echo "mutant-r23: the bench did not build"; exit 1; }
+	@echo "mutant-r23: running $(MUTANT_RUN), log in $(MUTANT_DIR)/run.log"
+	@timeout 300 $(MUTANT_DIR)/obj/bench $(MUTANT_RUN) +period_ns=12.5 > $(MUTANT_DIR)/run.log 2>&1; \
+	status=$$?; \
+	if grep -q "^BENCH FAIL" $(MUTANT_DIR)/run.log; then \
+	    echo "mutant-r23: the bench caught the mutant: $$(grep -m1 '^BENCH FAIL' $(MUTANT_DIR)/run.log)"; \
+	elif grep -q "^BENCH PASS" $(MUTANT_DIR)/run.log; then \
+	    echo "mutant-r23: the bench passes on the mutant"; exit 1; \
+	else \
+	    tail -5 $(MUTANT_DIR)/run.log; echo "mutant-r23: the run ended with status $$status and no verdict"; exit 1; \
+	fi
 
 # Protocol models, outside CI
 model:

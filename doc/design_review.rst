@@ -10,7 +10,10 @@ operation. Rows A-2 to A-7 come from the review of the shared moment
 accumulator, which replaced the lanes' own moment pipelines after run r12. That
 review was worked from the requirements, the specification of r12 and the
 change's plan alone, with a cycle model of the change's rules searched
-exhaustively for three lanes (the model is not part of the repository).
+exhaustively for three lanes (the model is not part of the repository). Rows
+C-7 to C-9 are gaps of the verification itself: a directed test that does not
+show its fault, mutants of the sign-off that the bench let pass, and a rule
+that no case showed.
 
 .. list-table::
    :header-rows: 1
@@ -253,19 +256,13 @@ exhaustively for three lanes (the model is not part of the repository).
      - High
      - The region holds the ring until every one of its marks is written,
        and the ingest holds ``hit_ready`` low until then.
-     - ``overflow`` run (window stall), ``model/murphi/ring_messages.m``,
-       and the ``slot_reuse`` case, played by the ``overflow`` run after its
-       own case: a band stops at ``GEN_LIMIT`` 49 with its
-       last generation in the window's first tick, while the ingest waits to
-       reuse that slot, and the records that follow hold new hits in the same
-       words. In that case, marks of the last generations wait behind reads of
-       their words for 23 cycles while the ingest waits, but every one is
-       written before the region closes, so the run does not reach a closed
-       region with a mark still pending and does not fail when the hold on
-       the tables is removed (a listed weakness). The bench sees the order only through the
-       records and ``STALLS``, because it may not reach inside the block.
-       The held marks were seen with a probe of the mark tables that is not
-       part of the repository
+     - ``overflow`` run (``test=overflow,then=slot_reuse``): the window
+       stall of its own case, and the ``slot_reuse`` case, in which a band
+       stops at ``GEN_LIMIT`` 49 with its last generation in the window's
+       first tick while the ingest waits to reuse that slot, and the records
+       that follow hold new hits in the same words, and
+       ``model/murphi/ring_messages.m``. No case shows the hold on the
+       tables, and a mutant without it passes every run (row C-7)
    * - R2-4
      - Reset assertion reaches the port flip-flops unsynchronized, or after
        the logic behind them has entered reset.
@@ -327,13 +324,17 @@ exhaustively for three lanes (the model is not part of the repository).
        100 workload records. The kept design's oldest workload seed is 55 of
        111 ticks. Any region that holds the ingest at its hold tick still
        drops the waiting seeds of its own tick and of the next one, whose
-       window is intact until one more tick opens. The model does not predict
-       such drops, and no bench case covers them
-     - ``workload`` on the variant, with and without expiry, and simulation
-       probes outside the repository: ``room`` forced low in random bursts on
-       the kept design (every changed record traced to a dropped seed) and a
-       map from the ``overflow`` case's stall band with two lone seeds, both
-       dropped
+       window is intact until one more tick opens (open, the rule of
+       "Ingest and window stall", row C-9)
+     - ``overflow`` run (``test=overflow,then=slot_reuse``): in the
+       ``slot_reuse`` case the band holds the ingest and the lone seeds of
+       its tick and the next are dropped while the one of the tick after is
+       grown, with ``SEED_DROPS`` 2 as the model predicts. Earlier, before the
+       rule was in the model: ``workload`` on the variant, with and without
+       expiry, and simulation probes outside the repository, ``room`` forced
+       low in random bursts on the kept design (every changed record traced
+       to a dropped seed) and a map from the ``overflow`` case's stall band
+       with two lone seeds, both dropped
    * - A-4
      - ``room`` is registered, so a grant sees the counts of the cycle before,
        and five records (four earlier grants and its own) can still reach a
@@ -390,3 +391,72 @@ exhaustively for three lanes (the model is not part of the repository).
        of 2459.62 x 1637.44 um at 46%, with 79.2 um channels and a 233.3 um
        band.
      - Synthesis and floorplan of run r15
+   * - C-7
+     - The directed test of R2-3 does not show its fault. Seed control
+       without the pending-mark term of the window hold (``hold_valid`` set
+       by ``start_now | region_active`` alone) passes the ``slot_reuse`` case
+       and every other run, because no case reaches a closed region with a
+       mark still in a table.
+     - Medium
+     - None found (open). A region closes only when REQUEST, READ and PUSH
+       are empty, three cycles after its last grant at the earliest, and the
+       hold then stays for two more cycles. A mark waits only while a
+       request in REQUEST or a seed check wants its word, and with two
+       entries in a table two checks in a row on its bank fill it and end
+       the wait. No seed check reads the slot of the region's first window
+       tick: its seeds were taken before the region's seed, and those of
+       the region's own tick and the next are dropped while the ingest
+       waits there. The term therefore covers a state that the pipeline did
+       not reach in any run, and it is kept as a margin against later
+       changes of the pipeline. This is an argument from the RTL and from
+       probes, not a proof. The mutant is kept as
+       tests/cases/mutant_r23.patch, and ``make mutant-r23`` applies it to
+       a copy of the RTL and fails while the ``overflow`` run passes on it.
+       Sign-off's ``[[fault]]`` entries could carry the same patch once a
+       case kills it
+     - ``make mutant-r23``, which fails (the run passes on the mutant), and
+       the same target given a patch without any window hold, which the
+       run catches. Probes outside the repository: no closed region with a
+       mark pending in the twelve runs or in 350 random cases, and the
+       mutant's records and ``STALLS`` equal to the RTL's in 200 random
+       band cases
+   * - C-8
+     - Three mutants of the sign-off's control draw survived run r27: a false bank conflict of
+       lane 2 against lane 0 (``growth_request.sv`` line 168, slots 2 and 4
+       modulo 8), merging turned off for entry 0 of bank 0's table
+       (``ring_bank.sv`` line 201), and the core's ``BACK`` loaded from the
+       held configuration copy in every cycle (``apb_registers.sv`` line
+       281). None changes a record of the cases, and the figures that the
+       bench held moved only inside their tolerances (the workload from
+       39.15 to 39.48 cycles a tick with the conflict).
+     - Medium
+     - The ``track`` run holds the loops exactly: every region of a group
+       must lie on the line of the loop, so the conflict's one cycle on an
+       arm of three cells a generation fails. Bands of five channels, with a
+       copy for every bank of the seed, must take the same cycles in every
+       bank and grow by the same cycles each generation, which the merge
+       mutant breaks in bank 0. The ``config`` case ends with a live section
+       of 56 ``WINDOW`` writes that swap ``BACK`` and ``AHEAD`` between 0
+       and 40 while a backlog of regions is grown, each region giving one
+       record under either window and another under a mix, so a region
+       started in the gap gives a wrong record. Markers 4 and 5 let the model
+       check that every region of the section gives one record under both
+       windows.
+     - ``track`` run (conflict and merge mutants), ``config`` run
+       (``test=config,pclk_ns=30.3``, ``BACK`` mutant), all three caught in
+       run r29
+   * - C-9
+     - A region that holds the ingest drops the waiting seeds of its own
+       tick and of the next one (row A-3), but the specification did not say
+       which seeds drop, the model did not predict the drops, and no case
+       showed them.
+     - Medium
+     - The rule is given under "Ingest and window stall": the seeds of
+       ``ks`` and ``ks + 1`` behind the region are dropped and counted in
+       ``SEED_DROPS``, and those of ``ks + 2`` are grown. The model drops
+       them behind a region that a case marks with marker 6, and the case
+       gives the count. Whether a region holds the ingest still depends on
+       timing, so the model cannot find such regions by itself.
+     - ``overflow`` run (``test=overflow,then=slot_reuse``): ``SEED_DROPS``
+       2, the kept seed's record and ``STALLS`` above 0. Without marker 6
+       the model expects five records and the run fails at the second

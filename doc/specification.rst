@@ -303,8 +303,14 @@ A table entry leaves only after port 0 has written it. A write is never issued
 in the cycle in which its word is read, so a read either sees the write in the
 SRAM or finds the entry in the table at PUSH. In each PUSH cycle a bank gets
 at most one new entry, the OR of the claims of every lane on the address that
-it read. The table has 4 entries. When it is full or cannot take the next
-cycle's entry, REQUEST grants nothing.
+it read. A claim on a word that already has an entry is merged into that
+entry, unless the entry is written in the same cycle, which saves port-0
+cycles for the ingest. The table has 4 entries. When it is full or cannot take
+the next cycle's entry, REQUEST grants nothing.
+
+Arbitration, the masks and the tables treat every bank alike. A region
+therefore takes the same cycles from its release to its record in whichever
+banks its ticks lie, when it starts with the pipeline empty.
 
 **Bypass.** When the frontier queue and the push FIFO hold no entry, and
 ``BYPASS_OFF`` is 0, up to ``LANES`` cells pushed in PUSH go straight into the
@@ -367,9 +373,19 @@ or not its record has left.
 
 Seed control ages the seed list on the ingest's tick number. A seed at the
 head whose window start is within one tick of the open tick in ring order
-(``ks - BACK + 127 <= open tick``) is dropped and counted, also while a
-record waits on ``rec_ready``. Seeds carry an 8-bit tick number, so their age
-is never ambiguous while they are in the list.
+(``ks - BACK + 127 <= open tick``) is dropped and counted in ``SEED_DROPS``
+(bits 31:16 of ``DROPS``), also while a record waits on ``rec_ready``. Seeds
+carry an 8-bit tick number, so their age is never ambiguous while they are in
+the list.
+
+A region that holds the ingest keeps the open tick at its hold tick
+``ks - BACK + 128`` until its growth has ended and its marks are written. The
+seeds waiting behind it in the list that come from its own tick ``ks`` and
+from tick ``ks + 1`` meet the ageing rule there and are dropped, each counted
+once in ``SEED_DROPS``, although the window of a seed of ``ks + 1`` would
+still be intact. Seeds of tick ``ks + 2`` and later wait and are grown after
+the region. You must therefore expect a region that fills its window to cost
+the seeds of the next tick as well as its own.
 
 Classifier
 ----------
@@ -813,6 +829,18 @@ comment line that says so:
    * - 3
      - End of the throughput window. It follows a kind ``04`` wait, so the
        window includes the growth of every seed taken in it
+   * - 4
+     - Start of a live section, in which configuration writes may come while
+       the block still grows regions of seeds that the model has already
+       taken
+   * - 5
+     - End of a live section. It follows a kind ``04`` wait. The model grows
+       every region of the section again under each configuration written in
+       it and stops with an error unless all of them give the same record
+   * - 6
+     - The next region that the model grows holds the ingest at its hold tick,
+       so the seeds of its tick and the next one that wait behind it are
+       dropped (see "Ingest and window stall")
 
 ``tick_cycles`` is the number of ``clk`` cycles from marker 2 to marker 3
 divided by the number of transfers with ``hit_last`` sent between them. No
@@ -824,11 +852,20 @@ which the block discards after ``rst_n``. The first open tick is therefore
 tick number 0 in slot 0, and a replay after a reset starts the same way.
 Configuration writes come only where every earlier region has sent its record
 (after a kind ``04`` wait) and are followed by two empty ticks, so that no hit
-depends on when the write reaches the core.
+depends on when the write reaches the core. Inside a live section (markers 4
+and 5) writes come while a backlog of regions is still grown, and every region
+of the section must give one record under either configuration, so that the
+records do not depend on when a write reaches the core either. A core that
+gave a region fields of both configurations would give a record that the case
+does not expect.
 
-The model cannot predict a frontier overflow or a seed drop, because both
-depend on timing. The cases keep every frontier below 1472 entries and every
-seed backlog short of ageing, except where the table below says otherwise.
+The model cannot predict a frontier overflow, or whether a region grows long
+enough to hold the ingest, because both depend on timing. Where a case places
+marker 6 ahead of such a region, the model drops the seeds that the ageing
+rule drops behind it and counts them in the case's ``SEED_DROPS``, and the
+bench then checks the records, that count and ``STALLS`` above 0. The cases
+keep every frontier below 1472 entries and every other seed backlog short of
+ageing, except where the table below says otherwise.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -854,10 +891,12 @@ seed backlog short of ageing, except where the table below says otherwise.
        prints ``track25_cycles`` with no limit
    * - ``track``
      - Isolated straight tracks along one channel, zigzagging across a word
-       edge, and along the channels of one tick, of four lengths each, first
-       with ``BYPASS_OFF`` set and then with it clear. Each seed is the last
-       cell of its track, with ``BACK`` 80 and ``AHEAD`` 2, and each record
-       is awaited before the next track starts
+       edge, and along the channels of one tick, of four lengths each, arms
+       of two and three cells a generation of four lengths each, and bands of
+       channels 6 to 10 over 8, 16 and 24 ticks, each length with its seed
+       in every bank, first with ``BYPASS_OFF`` set and then with it clear.
+       Each seed is in the last tick of its shape, with ``BACK`` 80 and
+       ``AHEAD`` 2, and each record is awaited before the next shape starts
    * - ``thresholds``
      - Charges at and one above ``SEED_THR`` and ``GROW_THR``, peak widths of
        11 and 12, 2 and 3 branch points, spreads just below, exactly at and
@@ -891,15 +930,25 @@ seed backlog short of ageing, except where the table below says otherwise.
        the seed's tick reaches one generation past the limit. Empty ticks
        follow until the ingest reaches the slot of tick 0, then two ticks of
        hits in the words of the band's last marks, with a seed in the second.
-       The region of the band must carry ``gen_limit``, a record must follow
-       it, and ``STALLS`` must be above 0. The ``overflow`` run plays it
-       after its own case
+       Lone seeds on channels 120, 122 and 124 in ticks 48, 49 and 50 wait
+       behind the band's seed (marker 6). The region of the band must carry
+       ``gen_limit``, a record must follow it, ``STALLS`` must be above 0, and
+       the seeds of ticks 48 and 49 are dropped (``SEED_DROPS`` 2) while the
+       one of tick 50 is grown. The ``overflow`` run plays it after its own
+       case
    * - ``errors``
      - Ticks behind and 64 or more ahead, channels repeated or out of order,
        zero-charge transfers, jumps of 1 and 63 ticks
    * - ``config``
      - Traffic after each change of thresholds, window, classes, spread and
-       bypass, and after rejected writes
+       bypass, and after rejected writes. Then a live section: regions of
+       three cells along one channel (charges 20, 100 and 20, on every other
+       channel and four ticks apart) are released with ``BACK`` 0 and
+       ``AHEAD`` 40, and 56 ``WINDOW`` writes then swap ``BACK`` and ``AHEAD``
+       between 0 and 40 while the backlog is grown, each write followed by 0
+       to 18 idle cycles so that the writes meet the region starts at every
+       phase. Either window gives each region two cells, and a mixed one
+       gives one or three
    * - ``backpressure``
      - 24 ticks of traffic, then 300 empty ticks during which the bench holds
        ``rec_ready`` low for more than 128 ticks, then marker 1 and 24 ticks
@@ -911,19 +960,32 @@ The self-checking testbench offers each transfer as soon as the last one is
 taken, unless the case says otherwise, and compares every record with the
 expected one.
 
-The mutants check of the sign-off leaves three survivors in run r27, all in
-its control draw, each worked through by hand on a mutated copy of the RTL
-(run r18 left a fourth, in the other draw). One makes the request stage find
-a false bank conflict between two lanes (``growth_request.sv`` line 168).
-The cell then waits one cycle, and its arm stays a cycle behind without
-meeting the others again, so only one region's latency changes, by one
-cycle, which the specification does not fix. The workload read 39.48 and
-39.24 cycles a tick with the two such mutants of run r18, within the limit
-of 40. One turns off the merging of marks
-in bank 0's table. Records cannot change, because every matching entry is
-ORed into the pending mask, and no case yet moves a cycle figure with it.
-One lets ``BACK`` follow the held copy of the configuration in the two or
-three ``clk`` cycles before the core takes it, so that a region started in
-that gap sees the new ``BACK`` with the old ``AHEAD``. Catching it needs a
-case that starts a region inside that gap and accepts either record, which
-the case format cannot express yet. These are open weaknesses of the bench.
+The ``track`` run holds the loop figures of "Growth pipeline" exactly. The
+latency of a region is counted from the ``hit_last`` transfer that closes tick
+``ks + AHEAD`` to the offer of its record. Tracks in one word, tracks across a
+word edge and arms of two or three cells a generation each form a group for
+each setting of ``BYPASS_OFF``, and every region of a group must lie on the
+line through the group's first region whose slope is the loop: 6 cycles a
+generation through the queue and 4 with the bypass, one more for tracks
+across a word edge. The eight copies of a band of one length must take the
+same cycles, whichever bank holds the seed, and the three lengths must lie on
+one line. That line was 8 cycles a generation in both settings in run r29.
+
+In run r29 (``make function``), the mutants
+check of the sign-off catches 30 of 30 mutants of its general draw (one more
+proved equivalent and one set aside) and 20 of 20 of its control draw (three
+more proved equivalent), and leaves no survivor. The three control survivors
+of run r27 are now caught: the false bank conflict of lane 2 against lane 0
+(``growth_request.sv`` line 168) and the merging turned off for entry 0 of
+bank 0's table (``ring_bank.sv`` line 201) by the ``track`` run, and ``BACK``
+loaded from the held configuration copy before the core takes it
+(``apb_registers.sv`` line 281) by the live section of the ``config`` run.
+Run r18 left a fourth survivor, in the other draw.
+
+The project keeps one mutant of its own, the window hold without its
+pending-mark term (tests/cases/mutant_r23.patch). ``make mutant-r23`` applies
+it to a copy of the RTL under build/, builds the bench with Verilator and the
+kit's models, and plays the ``overflow`` run, which must fail. The run passes
+on it, so the target fails: no case reaches a region that closes with a mark
+still in a table, and none was found (design review, row C-7). This is an open
+weakness of the bench.

@@ -111,7 +111,7 @@ class Case:
         with open(count_path, 'w') as handle:
             handle.write(HEADER + '\n')
             handle.write('%08x\n' % self.model.hit_drops)
-            handle.write('%08x\n' % (0 if self.seed_drops_known else unknown))
+            handle.write('%08x\n' % (self.model.seed_drops if self.seed_drops_known else unknown))
             handle.write('%08x\n' % (len(self.model.records) if self.records_known else unknown))
         return stim_path, exp_path, count_path
 
@@ -294,6 +294,12 @@ def paired_shapes():
     return shapes
 
 
+def band_shape(length, width=5, first_channel=6):
+    """A band of channels over length ticks, seeded in the middle of its last tick."""
+    points = [(k, first_channel + c) for k in range(length) for c in range(width)]
+    return points, (length - 1, first_channel + width // 2)
+
+
 def case_track():
     case = Case('track', 102)
     back, ahead = 80, 2
@@ -311,6 +317,18 @@ def case_track():
             case.emit_map(cells, last_tick + 1)
             case.flush()
             case.emit_empty(2)
+
+        # bands of five channels across a word edge, each length with its seed in every bank
+        for length in (8, 16, 24):
+            for bank in range(8):
+                while (case.slot + length - 1) % 8 != bank:
+                    case.emit_tick()
+                points, seed = band_shape(length)
+                cells = {point: 30 for point in points}
+                cells[seed] = 100
+                case.emit_map(cells, length)
+                case.flush()
+                case.emit_empty(2)
     case.finish()
     return case
 
@@ -800,6 +818,12 @@ def case_slot_reuse():
     cells[(back, 64)] = 200
     for channel in range(76, 64 + limit + 1):
         cells[(back, channel)] = 30
+
+    # lone seeds behind the band's seed in its own tick and the next two. The band holds the
+    # ingest at its hold tick, where the first two have aged out and the third has not.
+    for step, channel in enumerate((120, 122, 124)):
+        cells[(back + step, channel)] = 90
+    case.marker(rm.MARKER_HOLD)
     case.emit_map(cells, 96)
 
     # empty ticks up to the slot of tick 0, which the ingest reaches while the band still grows
@@ -915,8 +939,53 @@ def case_config():
         if writes:
             case.configure(writes)
         case.emit_map(traffic[number % len(traffic)], 12)
+    live_window_writes(case)
     case.finish()
     return case
+
+
+def live_window_writes(case, writes=56):
+    """WINDOW writes that swap BACK and AHEAD while a backlog of regions is grown.
+
+    Each region is a seed with one cell a tick before it and one a tick after it, of equal charge,
+    so BACK 0 with AHEAD 40 and BACK 40 with AHEAD 0 both give it two cells and the same record. A
+    region that took BACK from one write and AHEAD from the other would have one cell or three.
+    """
+    forward = rm.window_word(0, 40, 0x60)
+    backward = rm.window_word(40, 0, 0x60)
+    case.configure([(rm.ADDR_WINDOW, forward)])
+    case.marker(rm.MARKER_LIVE_BEGIN)
+
+    # seeds on every other channel, four ticks apart, so that no two regions touch
+    ticks = 12
+    cells = {}
+    for channel in range(0, rm.CHANNELS, 2):
+        for seed_tick in range(1 + (channel // 2) % 4, ticks - 1, 4):
+            cells[(seed_tick - 1, channel)] = 20
+            cells[(seed_tick, channel)] = 100
+            cells[(seed_tick + 1, channel)] = 20
+    case.emit_map(cells, ticks)
+
+    # release every seed, then write while the block still grows the backlog
+    while case.model.pending_seeds:
+        case.emit_tick()
+    for number in range(writes):
+        case.add(rm.apb_write(rm.ADDR_WINDOW, backward if number % 2 == 0 else forward))
+        case.add(rm.idle(number % 19))
+    case.add(rm.wait_records(len(case.model.records) - case.compare_from))
+
+    # check that a window mixed from the two writes would change every record of the section
+    for seed_number, ks, seed_slot, seed_channel, snapshot in case.model.live_regions:
+        records = set()
+        for back, ahead in ((0, 40), (40, 40), (0, 0)):
+            mixed = case.model.config.copy()
+            mixed.back, mixed.ahead = back, ahead
+            ring = {tick: bytearray(row) for tick, row in snapshot.items()}
+            records.add(case.model.grow_region(ring, seed_number, ks, seed_slot, seed_channel, mixed).record)
+        if len(records) != 3:
+            raise SystemExit('config: a mixed window leaves the record of seed %d unchanged' % seed_number)
+    case.marker(rm.MARKER_LIVE_END)
+    case.configure([(rm.ADDR_WINDOW, rm.window_word(16, 16, 0x60))])
 
 
 def case_backpressure():

@@ -25,6 +25,11 @@ ADDR_SPREAD = 0x014
 
 END_OF_RECORDS = (1 << 96) - 1
 
+MARKER_COMPARE = 1
+MARKER_LIVE_BEGIN = 4
+MARKER_LIVE_END = 5
+MARKER_HOLD = 6
+
 # Ring of eight, in the order of the branch test
 RING_OFFSETS = [(1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1)]
 
@@ -271,9 +276,14 @@ class Model:
         self.hit_drops = 0
         self.seed_hits = 0
         self.dead_seeds = 0
+        self.seed_drops = 0
         self.apb_errors = 0
         self.markers = []
         self.ticks_closed = 0
+        self.live_configs = None
+        self.live_regions = []
+        self.hold_next = False
+        self.holder_tick = None
 
         self.discarding = True
         self.open_number = None
@@ -361,16 +371,41 @@ class Model:
             if tick_number + self.config.ahead >= self.ticks_closed:
                 break
             self.pending_seeds.popleft()
+
+            # A region that holds the ingest at its hold tick keeps the open tick at
+            # ks - BACK + 128, where the seeds of ks and ks + 1 behind it have aged out.
+            if self.holder_tick is not None:
+                if tick_number <= self.holder_tick + 1:
+                    self._log('drop', number)
+                    self.seed_drops += 1
+                    continue
+                self.holder_tick = None
             self._grow(number, tick_number, slot, channel)
 
     def _grow(self, seed_number, ks, seed_slot, seed_channel):
         config = self.config.copy()
-        seed_cells = self.ring[ks]
         self.seed_info[seed_number] = {'tick': ks, 'channel': seed_channel, 'config': config,
                                        'region': None}
-        if seed_cells[seed_channel] == 0:
+        if self.live_configs is not None:
+            snapshot = {tick: bytearray(cells) for tick, cells in self.ring.items()
+                        if abs(tick - ks) <= WINDOW_SPAN_MAX}
+            self.live_regions.append((seed_number, ks, seed_slot, seed_channel, snapshot))
+        region = self.grow_region(self.ring, seed_number, ks, seed_slot, seed_channel, config)
+        if region is None:
             self.dead_seeds += 1
             return
+        if self.hold_next:
+            self.hold_next = False
+            self.holder_tick = ks
+        self.seed_info[seed_number]['region'] = len(self.regions)
+        self.records.append(region.record)
+        self.regions.append(region)
+
+    def grow_region(self, ring, seed_number, ks, seed_slot, seed_channel, config):
+        """Grow one seed in the given ring, which it changes; None for a seed that reads 0."""
+        seed_cells = ring[ks]
+        if seed_cells[seed_channel] == 0:
+            return None
 
         low = max(ks - config.back, 0)
         high = ks + config.ahead
@@ -397,7 +432,9 @@ class Model:
                     continue
                 if not 0 <= neighbour_channel < CHANNELS:
                     continue
-                cells_of_tick = self.ring[neighbour_tick]
+                if neighbour_tick not in ring:
+                    raise ValueError('seed %d: tick %d of its window is not in the ring' % (seed_number, neighbour_tick))
+                cells_of_tick = ring[neighbour_tick]
                 value = cells_of_tick[neighbour_channel]
                 if value <= config.grow_thr:
                     continue
@@ -443,9 +480,19 @@ class Model:
         region.widths = widths
         region.record = pack_record(fields)
         region.peak_queue = peak_queue
-        self.seed_info[seed_number]['region'] = len(self.regions)
-        self.records.append(region.record)
-        self.regions.append(region)
+        return region
+
+    def _check_live_section(self):
+        """Every region of a live section must give one record under each configuration of it."""
+        for seed_number, ks, seed_slot, seed_channel, snapshot in self.live_regions:
+            results = set()
+            for config in self.live_configs:
+                ring = {tick: bytearray(cells) for tick, cells in snapshot.items()}
+                region = self.grow_region(ring, seed_number, ks, seed_slot, seed_channel, config)
+                results.add(None if region is None else region.record)
+            if len(results) != 1:
+                raise ValueError('item %d: seed %d at tick %d gives %d different records under the '
+                                 'configurations of its live section' % (self.item_index, seed_number, ks, len(results)))
 
     @staticmethod
     def _accumulate(sums, charge, dx, dy):
@@ -474,14 +521,31 @@ class Model:
                                      % (index, len(self.pending_seeds)))
                 if not self.config.write(item[1], item[2]):
                     self.apb_errors += 1
+                elif self.live_configs is not None:
+                    self.live_configs.append(self.config.copy())
                 self.tick_at_write = self.open_number
             elif kind == 'marker':
                 self.markers.append((item[1], len(self.records), self.ticks_closed))
+                if item[1] == MARKER_LIVE_BEGIN:
+                    self.live_configs = [self.config.copy()]
+                    self.live_regions = []
+                elif item[1] == MARKER_LIVE_END:
+                    if self.live_configs is None:
+                        raise ValueError('item %d: end of a live section that did not begin' % index)
+                    self._check_live_section()
+                    self.live_configs = None
+                    self.live_regions = []
+                elif item[1] == MARKER_HOLD:
+                    self.hold_next = True
             elif kind == 'wait':
                 if item[1] > len(self.records):
                     raise ValueError('item %d: waits for %d records, only %d can exist'
                                      % (index, item[1], len(self.records)))
             elif kind == 'end':
+                if self.live_configs is not None:
+                    raise ValueError('item %d: the case ends inside a live section' % index)
+                if self.hold_next:
+                    raise ValueError('item %d: marker 6 is followed by no region' % index)
                 break
             self.item_index += 1
         return self.records
@@ -491,6 +555,7 @@ class Model:
             'hit_drops': self.hit_drops,
             'seed_hits': self.seed_hits,
             'dead_seeds': self.dead_seeds,
+            'seed_drops': self.seed_drops,
             'regions': len(self.records),
             'apb_errors': self.apb_errors,
             'pending_seeds': len(self.pending_seeds),
@@ -508,7 +573,7 @@ def records_after_marker(model):
     """Records that a case compares: those after its last marker 1."""
     start = 0
     for value, count, _ in model.markers:
-        if value == 1:
+        if value == MARKER_COMPARE:
             start = count
     return model.records[start:]
 

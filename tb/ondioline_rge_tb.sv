@@ -879,6 +879,53 @@ module ondioline_rge_tb;
   localparam real LOOP_SECOND = 1.0;
   localparam real LOOP_TOLERANCE = 0.1;
 
+  // Cycles from the release of a record's seed (the close of tick ks + AHEAD) to its offer
+  function automatic int release_latency(int index);
+    return record_offer_cycle[index] - closed_cycle[(record_seed_number[index] + record_ahead[index]) % TICK_DEPTH];
+  endfunction
+
+  function automatic bit thin_member(int index, int bypass_off, int position);
+    logic [95:0] record;
+
+    record = record_value[index];
+    return int'(record_bypass_off[index]) == bypass_off && int'(record[1:0]) == position
+           && int'(record[27:14]) == int'(record[57:50]) && record[67:58] == 10'd1 && record[81:76] == 6'd0;
+  endfunction
+
+  function automatic bit paired_member(int index, int bypass_off, int width);
+    logic [95:0] record;
+    int generations;
+
+    record = record_value[index];
+    generations = int'(record[57:50]);
+    return int'(record_bypass_off[index]) == bypass_off && generations >= 2
+           && int'(record[27:14]) == width * (generations - 1) + 1 && int'(record[67:58]) == width
+           && record[81:80] == 2'd0;
+  endfunction
+
+  // Each generation of these regions costs exactly the loop, so every region of a group lies
+  // on one line: its latency less the first one's is the loop times the generations between.
+  function automatic void check_exact_loop(string group, int bypass_off, int key, bit paired, int loop);
+    int first;
+
+    first = -1;
+    for (int index = 0; index < pass_records && index < RECORD_DEPTH; index++) begin
+      int expected;
+
+      if (paired ? !paired_member(index, bypass_off, key) : !thin_member(index, bypass_off, key))
+        continue;
+      if (first < 0) begin
+        first = index;
+        continue;
+      end
+      expected = release_latency(first)
+               + loop * (int'(record_value[index][57:50]) - int'(record_value[first][57:50]));
+      if (release_latency(index) != expected)
+        fail($sformatf("BYPASS_OFF %0d, %s: region %0d of %0d generations took %0d cycles, %0d on the line of %0d cycles a generation",
+                       bypass_off, group, index, record_value[index][57:50], release_latency(index), expected, loop));
+    end
+  endfunction
+
   function automatic void check_loop(int bypass_off, int position, real slope);
     real own;
     real second;
@@ -929,13 +976,11 @@ module ondioline_rge_tb;
           int generations;
           int latency;
 
+          if (!thin_member(index, bypass_off, position))
+            continue;
           record = record_value[index];
-          if (int'(record_bypass_off[index]) != bypass_off || int'(record[1:0]) != position)
-            continue;
-          if (int'(record[27:14]) != int'(record[57:50]) || record[67:58] != 10'd1 || record[81:76] != 6'd0)
-            continue;
           generations = int'(record[57:50]);
-          latency = record_offer_cycle[index] - closed_cycle[(record_seed_number[index] + record_ahead[index]) % TICK_DEPTH];
+          latency = release_latency(index);
           $display("[tb] thin region %0d, BYPASS_OFF %0d, seed channel %0d: %0d generations, %0d cycles from release to record",
                    index, bypass_off, record[6:0], generations, latency);
           sum_g += real'(generations);
@@ -954,6 +999,9 @@ module ondioline_rge_tb;
         $display("[tb] BYPASS_OFF %0d, seeds at word position %0d: %0d regions of %0d to %0d generations, %0.2f cycles a generation",
                  bypass_off, position, count, shortest, tallest, slope);
         check_loop(bypass_off, position, slope);
+        if (position < 2)
+          check_exact_loop($sformatf("seeds at word position %0d", position), bypass_off, position, 1'b0,
+                           int'((bypass_off == 1) ? LOOP_QUEUE : LOOP_BYPASS) + ((position == 0) ? int'(LOOP_SECOND) : 0));
         if (bypass_off == 1) begin
           groups++;
           if (slope > longest)
@@ -967,6 +1015,7 @@ module ondioline_rge_tb;
     end
     $display("FIGURE loop_cycles %0.2f", longest);
     report_paired_loops();
+    report_band_loops();
   endtask
 
   // Regions of two or three cells a generation, whose cells either read the same words or lie four
@@ -1000,14 +1049,11 @@ module ondioline_rge_tb;
         int generations;
         int latency;
 
+        if (!paired_member(index, bypass_off, width))
+          continue;
         record = record_value[index];
         generations = int'(record[57:50]);
-        if (int'(record_bypass_off[index]) != bypass_off || generations < 2)
-          continue;
-        if (int'(record[27:14]) != width * (generations - 1) + 1 || int'(record[67:58]) != width
-            || record[81:80] != 2'd0)
-          continue;
-        latency = record_offer_cycle[index] - closed_cycle[(record_seed_number[index] + record_ahead[index]) % TICK_DEPTH];
+        latency = release_latency(index);
         $display("[tb] region %0d of %0d cells a generation, BYPASS_OFF %0d: %0d generations, %0d cycles from release to record",
                  index, width, bypass_off, generations, latency);
         sum_g += real'(generations);
@@ -1031,6 +1077,75 @@ module ondioline_rge_tb;
       if (slope < own - LOOP_TOLERANCE || slope > own + LOOP_TOLERANCE)
         fail($sformatf("BYPASS_OFF %0d: arms of %0d cells a generation grow at %0.2f cycles a generation, expected %0.1f",
                        bypass_off, width, slope, own));
+      check_exact_loop($sformatf("arms of %0d cells a generation", width), bypass_off, width, 1'b1, int'(own));
+    end
+  endtask
+
+  // Bands of BAND_WIDTH channels, grown back in time from a seed in their last tick, with a copy
+  // of each length for every bank of the seed. Growth timing follows from the shape alone, so the
+  // copies of one length take the same cycles, and each generation adds the same cycles.
+  localparam int BAND_WIDTH = 5;
+
+  task automatic report_band_loops();
+    for (int bypass_off = 1; bypass_off >= 0; bypass_off--) begin
+      int lengths [$];
+      int latencies [$];
+      int copies [$];
+      int shortest;
+      int longest;
+
+      for (int index = 0; index < pass_records && index < RECORD_DEPTH; index++) begin
+        logic [95:0] record;
+        int generations;
+        int found;
+
+        record = record_value[index];
+        generations = int'(record[57:50]);
+        if (int'(record_bypass_off[index]) != bypass_off || int'(record[27:14]) != BAND_WIDTH * generations
+            || int'(record[67:58]) < BAND_WIDTH || record[81:80] != 2'd0)
+          continue;
+        found = -1;
+        foreach (lengths[entry])
+          if (lengths[entry] == generations)
+            found = entry;
+        if (found < 0) begin
+          lengths.push_back(generations);
+          latencies.push_back(release_latency(index));
+          copies.push_back(1);
+          continue;
+        end
+        if (release_latency(index) != latencies[found])
+          fail($sformatf("BYPASS_OFF %0d: a band of %0d generations took %0d cycles from release to record with its seed in bank %0d, and %0d in an earlier bank",
+                         bypass_off, generations, release_latency(index), record[9:7], latencies[found]));
+        copies[found]++;
+      end
+      if (lengths.size() < 3) begin
+        fail($sformatf("BYPASS_OFF %0d: bands of %0d channels in %0d lengths, at least 3 expected", bypass_off, BAND_WIDTH, lengths.size()));
+        return;
+      end
+      foreach (copies[entry])
+        if (copies[entry] < 8)
+          fail($sformatf("BYPASS_OFF %0d: %0d copies of the band of %0d generations, one for each of the 8 banks expected",
+                         bypass_off, copies[entry], lengths[entry]));
+
+      // Hold every length to the line through the shortest and the longest
+      shortest = 0;
+      longest = 0;
+      foreach (lengths[entry]) begin
+        if (lengths[entry] < lengths[shortest])
+          shortest = entry;
+        if (lengths[entry] > lengths[longest])
+          longest = entry;
+      end
+      foreach (lengths[entry])
+        if ((latencies[entry] - latencies[shortest]) * (lengths[longest] - lengths[shortest])
+            != (latencies[longest] - latencies[shortest]) * (lengths[entry] - lengths[shortest]))
+          fail($sformatf("BYPASS_OFF %0d: a band of %0d generations took %0d cycles, off the line through %0d cycles at %0d and %0d at %0d generations",
+                         bypass_off, lengths[entry], latencies[entry], latencies[shortest], lengths[shortest],
+                         latencies[longest], lengths[longest]));
+      $display("[tb] BYPASS_OFF %0d, bands of %0d channels: %0d lengths in 8 banks each, %0.2f cycles a generation",
+               bypass_off, BAND_WIDTH, lengths.size(),
+               real'(latencies[longest] - latencies[shortest]) / real'(lengths[longest] - lengths[shortest]));
     end
   endtask
 
