@@ -81,11 +81,12 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/scan.odb
 place: $(BUILD_DIR)/place.odb
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.stamp FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl -- '$(TOOLS)' $(THREADS)
+	@$(STAMP) $@ $< $(COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/$(BLOCK)/crossings.tcl -- '$(TOOLS)' $(THREADS)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/pdn.odb
 	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/lib/place.tcl > $(basename $@).out \
 	    || { tail -20 $(basename $@).out; exit 1; }
+	@cat $(BUILD_DIR)/place_crossings.rpt
 
 placed: $(BUILD_DIR)/placed.odb
 
@@ -112,7 +113,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/placed.odb
 groute: $(BUILD_DIR)/groute.odb
 
 $(BUILD_DIR)/groute.stamp: $(BUILD_DIR)/cts.stamp FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/lib/groute.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/congestion.tcl \
+	@$(STAMP) $@ $< $(COMMON) flow/lib/groute.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/congestion.tcl flow/$(BLOCK)/crossings.tcl \
 	    flow/grade/clock_ndr.tcl -- '$(TOOLS)' $(THREADS)
 
 $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.stamp $(BUILD_DIR)/cts.odb
@@ -186,6 +187,23 @@ TEST_FLOORPLAN_CHECK = if CHECK_SETTINGS=tests/cases/floorplan_wrong_aspect.tcl 
 	    echo "test-floorplan-check: the check failed, but not on the outline"; exit 1; \
 	fi
 
+# The floorplan check must also fail the outline that counted the cells over the core less the
+# macros, rebuilt from the same netlist in a folder of its own
+OUTLINE_DIR := build/old_outline
+TEST_OLD_OUTLINE = rm -rf $(OUTLINE_DIR) && mkdir -p $(OUTLINE_DIR) && \
+	cp $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stat.txt $(OUTLINE_DIR)/ && ln -s $(abspath $(GRADE_DIR)) $(OUTLINE_DIR)/grade && \
+	BUILD_DIR=$(OUTLINE_DIR) FLOORPLAN_SETTINGS=tests/cases/floorplan_old_outline.tcl $(OPENROAD) -log $(OUTLINE_DIR)/floorplan.log \
+	    flow/lib/floorplan.tcl > $(OUTLINE_DIR)/floorplan.out 2>&1 \
+	    || { tail -5 $(OUTLINE_DIR)/floorplan.out; echo "test-floorplan-check: the old outline was not built"; exit 1; }; \
+	if BUILD_DIR=$(OUTLINE_DIR) CHECK_DATABASE=$(OUTLINE_DIR)/floorplan.odb $(OPENROAD) -log $(OUTLINE_DIR)/check.log \
+	    scripts/check_floorplan.tcl > $(OUTLINE_DIR)/check.out 2>&1; then \
+	    echo "test-floorplan-check: the check passed the old outline"; exit 1; \
+	elif grep "^check: FAIL utilization" $(OUTLINE_DIR)/check.out; then \
+	    echo "test-floorplan-check: the check failed the old outline's utilization as it should"; \
+	else \
+	    echo "test-floorplan-check: the check failed the old outline, but not on utilization"; exit 1; \
+	fi
+
 ci-place: $(BUILD_DIR)/place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/check_place.log flow/lib/check_place.tcl > $(BUILD_DIR)/check_place.out \
 	    || { tail -20 $(BUILD_DIR)/check_place.out; exit 1; }
@@ -193,6 +211,7 @@ ci-place: $(BUILD_DIR)/place.odb
 	signoff run signoff/$(BLOCK).toml -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(BUILD_DIR)/place.odb | tee $(BUILD_DIR)/early.log
 	@tail -1 $(BUILD_DIR)/early.log | grep -q "SIGNOFF PARTIAL" || { echo "ci-place: early sign-off did not reach SIGNOFF PARTIAL"; exit 1; }
 	@$(TEST_FLOORPLAN_CHECK)
+	@$(TEST_OLD_OUTLINE)
 	@$(CHECK_FLOORPLAN)
 
 check-floorplan: $(BUILD_DIR)/place.odb
@@ -201,6 +220,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 # The floorplan check must fail on a deliberately wrong setting, and for that reason
 test-floorplan-check: $(BUILD_DIR)/place.odb
 	@$(TEST_FLOORPLAN_CHECK)
+	@$(TEST_OLD_OUTLINE)
 
 # Function checks of the sign-off command: the bench on the RTL, coverage and the mutants
 SIGNOFF_OUT := build/signoff

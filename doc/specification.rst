@@ -473,15 +473,40 @@ and the synthesized cell area from 0.557 to 0.456 mm2.
 Floorplan
 ---------
 
-Utilization is the synthesized standard-cell area over the core area that the
-macros leave free, 46% at the floorplan. Sign-off's ``utilisation_pct`` counts
-the macros too and reads near 89% here.
+Utilization is counted as ``initialize_floorplan -utilization`` and the
+sign-off count it: the synthesized standard-cell area plus the macros' area,
+over the core area. It is 46% at the floorplan. The flow's floorplan script
+sizes the core from the synthesized netlist and checks the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells at synthesis
+     - 471,599 um2
+   * - Macros, 10 x 683.1 x 416.54 um
+     - 2,845,385 um2
+   * - Core at 46%
+     - 7,211,719 um2, 3289 x 2193 um
+   * - Die, with margins of 30 um east and west and 20 um north and south
+     - 3348.80 x 2230.40 um (7,469,180 um2), 1.501:1
+
+The cells fill about 11% of the core that the macros leave free. The
+placement density of 0.60 keeps each unit compact in the middle of the band,
+and the free core around the logic is left empty on purpose, since a wider
+spread would lengthen every bus between units. Global placement is also
+routability-driven, which spreads the one hot spot where the lanes meet the
+moment accumulator. The die stays within the 7,700,000 um2
+goal with 3% left for what closure may add.
 
 The macros stand in two rows of five, rotated so that each is 416.54 um wide
-and 683.1 um tall, flush with the core's edges. The south row faces north and
-the north row faces south, so that the short side of each macro with the
-port-0 controls faces the band between the rows. Neighboring columns are
-mirrored so that two ``dout1`` sides share a channel.
+and 683.1 um tall, flush with the core's north and south edges. The south row
+faces north and the north row faces south, so that the short side of each
+macro with ``clk0`` faces the band between the rows. Port 0's address and data
+pins lie on one long side near the band end, and ``dout1`` and ``clk1`` on the
+other, ``clk1`` at the far end. Neighboring columns are mirrored so that two
+``dout1`` sides share a channel.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +530,57 @@ mirrored so that two ``dout1`` sides share a channel.
      - bank 2
      - bank 3
 
-The band between the rows holds the lanes, the request stage and push
-compaction beside the queues, the ingest at its west end and the classifier at
-its east end. Each bank's comparators, flag register and mark table sit in the
-channel beside its read pins. The flow scripts derive the outline, the
-channels and the band from these figures and the synthesized area.
+The columns are packed toward the middle, and each channel is as wide as the
+nets through its mouth need. Channels 1 and 4 carry two banks' ``dout1``
+sides each (flags, charges, ``addr1`` and ``csb1`` of two banks and their share
+of the write and mark buses). Channel 2 meets the port-0 sides of bank 1 and
+queue 0, the pins of the clock, the resets and the scan chains, and the clock
+trunk. Channel 3 carries queue 0's read data and bank 2's port 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+   * - West row end (port 0 of banks 0 and 4)
+     - 173.4
+   * - Channel 1, ``dout1`` of banks 0, 1, 4 and 5
+     - 280
+   * - Channel 2, port 0 of bank 1 and queue 0
+     - 150
+   * - Channel 3, ``dout1`` of the queue, port 0 of bank 2
+     - 150
+   * - Channel 4, ``dout1`` of banks 2, 3, 6 and 7
+     - 280
+   * - East row end (port 0 of banks 3 and 7)
+     - 172.7
+   * - Band between the rows (height)
+     - 826.3
+
+The band holds the lanes, the request stage, push compaction with the
+pending-mark tables, the moment accumulator and the queue logic in its middle,
+the ingest at its west end beside the ``hit_*`` pins, and the classifier and
+the record stage at its east end beside the ``rec_*`` pins. The ``hit_*`` and
+``rec_*`` pins lie within 300 um of the band's mid-height. Each channel mouth
+carries a soft placement blockage 40 um deep, which keeps global placement out
+and still lets repair buffers in.
 
 The read data of a bank arrives after the falling edge and leaves half a cycle
 for the compare, while the timing-driven placer pulls the compare toward its
 loads in the band. After global placement, the flow therefore moves every
-cell between a bank's ``dout1`` pins and its flag and charge registers, those
-registers included, into the channel beside the pins that feed it, and
-detailed placement legalizes them there (about 1,700 cells in all).
+cell between a bank's ``dout1`` pins and its flag and charge registers into
+the channel beside the pins that feed it, and the registers themselves to the
+channel's band end, 15 um inside the mouth. Detailed placement legalizes them
+there (about 1,770 cells in all). The registers' outputs then carry one leg of
+wire to the lanes in PUSH.
+
+The floorplan is judged at global placement by the nets that cross each
+line: the middle of each macro column, each band edge, and each channel mouth
+on its own. A net crosses a mouth when some of its pins lie in that channel
+and others outside it. Every line must stay below about 70% of the derated
+tracks across it (met1 0.45, met2 0.35, met3 and met4 0.10), and global
+routing must then end without overflow. The flow writes the count at both
+stages.
 
 Power grid
 ~~~~~~~~~~

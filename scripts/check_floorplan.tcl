@@ -12,6 +12,8 @@ set target_signal_layers met1-met4
 set target_supply_layers {met4 met5}
 set target_chains 8
 set off_track_pins 2
+set column_tolerance 1.0
+set clock_pin_tolerance 10.0
 set pin_edges {hit_* west rec_* east}
 if {[info exists ::env(CHECK_SETTINGS)]} {
     puts "check: reading settings from $::env(CHECK_SETTINGS)"
@@ -63,26 +65,18 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Utilization: the synthesized cell area over the core less the macros
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
-    }
-}
+# Utilization: the synthesized cells and the macros over the core, as initialize_floorplan counts it
 set stat [open $build_dir/synth_stat.txt]
 set found [regexp {Chip area for module '\\?ondioline_rge': ([0-9.]+)} [read $stat] -> chip_area]
 close $stat
 if {!$found} {
     verdict utilization 0 "no chip area in $build_dir/synth_stat.txt"
 } else {
-    set cell_area [expr {$chip_area - $macro_area}]
-    set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
-    set utilization [expr {$cell_area / $free_area}]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set utilization [expr {$chip_area / $core_area}]
     verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-        [format "%.3f of the core less the macros (%.0f of %.0f um2), target %.2f +- %.2f" \
-            $utilization $cell_area $free_area $target_utilization $utilization_tolerance]
+        [format "%.3f of the core, cells and macros (%.0f of %.0f um2), target %.2f +- %.2f" \
+            $utilization $chip_area $core_area $target_utilization $utilization_tolerance]
 }
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -141,8 +135,6 @@ foreach {row names} $macro_rows {
         set dout1 [side_of [[$inst findITerm dout1[0]] getBBox] $box]
         set faces_band [expr {$row eq "south" ? $port0 eq "north" : $port0 eq "south"}]
         set flush [expr {$row eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
-        if {$column == 1} { set flush [expr {$flush && [$box xMin] == [$core xMin]}] }
-        if {$column == 5} { set flush [expr {$flush && [$box xMax] == [$core xMax]}] }
         set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
         set upright [expr {[$box getDX] < [$box getDY]}]
         set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
@@ -224,6 +216,29 @@ for {set index 0} {$index < 4} {incr index} {
 }
 puts [format "check: band %.2f to %.2f um, channels %s um wide" [microns $band_y0] [microns $band_y1] \
     [join [lmap channel $channels {format %.1f [microns [expr {[lindex $channel 1] - [lindex $channel 0]}]]}] " "]]
+
+# Channel widths as set, and the columns packed toward the middle
+set widths_ok 1
+foreach channel $channels wanted $channel_widths {
+    set width [microns [expr {[lindex $channel 1] - [lindex $channel 0]}]]
+    if {abs($width - $wanted) > $column_tolerance} { set widths_ok 0 }
+}
+set west_end [microns [expr {[lindex $edges 0] - [$core xMin]}]]
+set east_end [microns [expr {[$core xMax] - [lindex $edges 4] - $macro_width}]]
+verdict channels [expr {$widths_ok && abs($west_end - $east_end) <= 2 * $column_tolerance}] \
+    [format "channels %s um for %s um, row ends %.1f and %.1f um (tolerance %.2f um)" \
+        [join [lmap channel $channels {format %.1f [microns [expr {[lindex $channel 1] - [lindex $channel 0]}]]}] " "] \
+        [join $channel_widths " "] $west_end $east_end $column_tolerance]
+
+# The clk pin in the middle of its channel's mouth, beside the queue column
+set clock_channel [lindex $channels [expr {[dict get $south_pins clock_channel] - 1}]]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_offset [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ([lindex $clock_channel 0] + [lindex $clock_channel 1]) / 2}]]
+set queue_x [[[dict get $slots queue0] getBBox] xMin]
+set beside_queue [expr {[lindex $clock_channel 1] == $queue_x || [lindex $clock_channel 0] == $queue_x + $macro_width}]
+verdict clock_pin [expr {[side_of $clock_box $die] eq "south" && abs($clock_offset) <= $clock_pin_tolerance && $beside_queue}] \
+    [format "clk on the %s edge, %.1f um from the middle of channel %d (limit %.0f um), beside the queue column %d" \
+        [side_of $clock_box $die] $clock_offset [dict get $south_pins clock_channel] $clock_pin_tolerance $beside_queue]
 
 # Band density, counting every placed cell whose centre lies in the band, fillers aside
 set band_cells 0.0

@@ -104,7 +104,7 @@ proc layers_and_edges {shapes} {
 # Specified edge and layer of each signal pin
 # The plan's bus patterns such as pwdata[*] name bits, so their brackets are literal here.
 proc planned_edge {name} {
-    set plan [list west $::west_pins east $::east_pins south [concat {*}[dict values $::south_pins]]]
+    set plan [list west $::west_pins east $::east_pins south [concat clk {*}[dict values [dict remove $::south_pins clock_channel]]]]
     foreach {edge patterns} $plan {
         foreach pattern $patterns {
             if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { return $edge }

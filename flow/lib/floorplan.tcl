@@ -9,6 +9,10 @@ link_design $design
 read_constraints
 
 # Outline, macros, keep-outs and pins of the block
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    puts "flow: reading floorplan settings from $::env(FLOORPLAN_SETTINGS)"
+    source $::env(FLOORPLAN_SETTINGS)
+}
 source $block_dir/floorplan.tcl
 
 write_stage floorplan

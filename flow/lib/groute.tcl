@@ -6,6 +6,11 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $block_dir/route.tcl
 
+# Give the clock trunk its double width and spacing before the first route
+# The router then keeps trunk wires on met3 and met4 at the rule's width through detailed routing.
+source flow/grade/clock_ndr.tcl
+assign_clock_trunk_rule
+
 # Route once for the parasitics of hold repair
 global_route -congestion_iterations 10 -allow_congestion -verbose
 
@@ -29,12 +34,6 @@ global_route -congestion_iterations 10 -congestion_report_file $build_dir/conges
 set report $build_dir/congestion.rpt
 source $block_dir/congestion.tcl
 
-# Give the clock trunk its double width and spacing for the detailed router
-# With the rule set before global routing, the router drops it net by net to relieve overflow
-# (GRT-0273) and routes the whole design again each time, for an hour at this size.
-source flow/grade/clock_ndr.tcl
-assign_clock_trunk_rule
-
 # Report timing on the global routes
 read_constraints
 estimate_parasitics -global_routing
@@ -50,11 +49,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair antennas on the global routes with layer jumpers alone
-# Diodes found no room in the band and the channels (DPL-0036 on 11 diodes), so what jumpers
-# leave is counted after detailed routing. Without -allow_congestion the repair's own rerouting
-# marks every guide congested, and the detailed router then refuses them (DRT-0352).
-repair_antennas -jumper_only -iterations 1 -ratio_margin 30 -allow_congestion
+# Repair antennas on the global routes with jumpers and diodes
+# Without -allow_congestion the repair's own rerouting marks every guide congested, and the
+# detailed router then refuses them (DRT-0352).
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 global_connect

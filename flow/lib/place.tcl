@@ -14,14 +14,22 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 buffer_ports -buffer_cell $port_buffer
 repair_design -pre_placement
 
-# Place for timing at the slow corner
-global_placement -timing_driven -density $placement_density
+# Place for timing at the slow corner, and spread where the router's estimate runs over
+# Timing-driven placement alone left one hot spot where the lanes meet the moment accumulator,
+# 875 gcells over at global routing (run r30), and routability-driven placement left 156 (r32).
+global_placement -timing_driven -routability_driven -density $placement_density
 
 # Stitch the scan chains by location
 source flow/lib/scan_stitch.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Count the nets across the columns, the band edges and the channel mouths
+file delete $build_dir/place_crossings.rpt
+source $block_dir/crossings.tcl
+report_crossings $build_dir/place_crossings.rpt
+puts "flow: crossings at global placement in $build_dir/place_crossings.rpt"
 
 # Join the supply pins of the new buffers
 global_connect

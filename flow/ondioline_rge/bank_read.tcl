@@ -1,14 +1,17 @@
 # Ondioline-RGE bank read cells beside dout1
 
-# Move each bank's read compare and its registers next to the macro's dout1 pins
+# Move each bank's read compare next to the macro's dout1 pins, and its registers to the band end
+# of the channel
 # The read data arrives after the falling edge, so only half a cycle is left for the compare and
 # the flag and charge registers. The timing-driven placer pulls those cells toward their loads in
-# the band, up to 500 um from the pins. Each cell goes to the channel beside the pins that feed it,
-# and detailed placement then legalizes it there. The registers' outputs have a full cycle to the
-# lanes.
+# the band, up to 500 um from the pins. Each compare cell goes to the channel beside the pins that
+# feed it, each register to the channel's band end, and detailed placement then legalizes them.
+# The registers' outputs then have one leg of wire to the lanes in PUSH.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set read_offset [expr {round(6.0 * $dbu)}]
+set register_inset [expr {round(15.0 * $dbu)}]
+set core [$block getCoreArea]
 
 proc is_register {inst} {
     return [expr {[$inst findITerm CLK] ne "NULL"}]
@@ -55,12 +58,14 @@ foreach bank_macro [$block getInsts] {
         set frontier [lsort -unique $next]
     }
 
-    # Place each cell beside the mean height of its pins
+    # Place each compare cell beside the mean height of its pins, and each register at the band end
     set x [expr {$side eq "west" ? [$outline xMin] - $read_offset : [$outline xMax] + $read_offset}]
+    set band_end [expr {[$outline yMin] == [$core yMin] ? [$outline yMax] - $register_inset : [$outline yMin] + $register_inset}]
     foreach name [dict keys $heights] {
         set inst [$block findInst $name]
         set values [lsort -unique [dict get $heights $name]]
         set y [expr {round([tcl::mathop::+ {*}$values] / double([llength $values]))}]
+        if {[is_register $inst]} { set y $band_end }
         $inst setLocation [expr {$side eq "west" ? $x - [[$inst getMaster] getWidth] : $x}] $y
         incr moved
     }

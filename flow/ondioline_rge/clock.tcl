@@ -4,18 +4,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set core_head sky130_fd_sc_hd__clkbuf_4
+set core_head sky130_fd_sc_hd__clkbuf_16
 set head_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tap_least_sinks 16
 set tap_most_sinks 100
-set hub_taps 2
-set hub_reach 800
+set tap_span 200
+set spread_fanout 16
+set macro_group 100
+set relay_reach 850
 set macro_reach 150
 set balance_rounds 6
 set balance_step 0.1
-set balance_slew 0.3
 
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -36,6 +37,28 @@ proc add_buffer {name master x y input output} {
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     return $inst
+}
+
+# Repeat a net toward its far end with the given number of relays, evenly spaced
+# A clkbuf_16 keeps its edge near 0.3 ns at ss over about 850 um of wire. The relays run along x
+# first and then along y, or the other way round, where the trunk rule puts the wire on met3 and
+# met4.
+proc add_relays {name net x0 y0 x1 y1 relays {first x}} {
+    global trunk_buffer
+    set run [expr {$first eq "x" ? abs($x1 - $x0) : abs($y1 - $y0)}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set cells {}
+    for {set relay 1} {$relay <= $relays} {incr relay} {
+        set along [expr {$relay * $length / double($relays + 1)}]
+        set dx [expr {$first eq "x" ? min($along, $run) : max(0.0, $along - $run)}]
+        set dy [expr {$first eq "x" ? max(0.0, $along - $run) : min($along, $run)}]
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $dx}]
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $dy}]
+        set next [add_net ${name}_relay$relay]
+        lappend cells [add_buffer ${name}_relay$relay $trunk_buffer $x $y $net $next]
+        set net $next
+    }
+    return [list $net $cells]
 }
 
 # Find the band and the channels between the macro columns
@@ -59,7 +82,6 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
     lappend channels [list [lindex $west 1] [lindex $east 0]]
 }
 if {![llength $channels]} { error "clock: no channel found between the macro columns" }
-set band_y [expr {($band_y0 + $band_y1) / 2}]
 puts [format "clock: band %.1f to %.1f um, %d channels" [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}] \
     [llength $channels]]
 
@@ -79,10 +101,10 @@ proc region_of {x y} {
     lassign [lindex $channels $found] left right
     if {$y >= $band_y0 && $y <= $band_y1} {
         set side [expr {$x < ($left + $right) / 2.0 ? "west" : "east"}]
-        return [list $found band$found$side]
+        return band$found$side
     }
     set side [expr {$y < $band_y0 ? "south" : "north"}]
-    return [list $found channel$found$side]
+    return channel$found$side
 }
 
 # Find the clock gates and the APB clock mux on clk
@@ -127,7 +149,7 @@ set root_y [expr {$band_y0 + 30 * $dbu}]
 # Drive the trunk from a buffer at the clk pin to the root
 # The gates and the ungated head load its far end together, so that every domain starts at the
 # same depth. The mux's test input takes the ungated head's output, where the other domains have
-# their spreading buffer, so that the APB registers are clocked with the core in test mode.
+# their spreading buffers, so that the APB registers are clocked with the core in test mode.
 set trunk [add_net clk_trunk]
 set core_head_net [add_net clock_core_head]
 foreach pin [$clk_net getITerms] {
@@ -153,20 +175,17 @@ foreach head [concat $gates [list $mux]] {
 }
 if {[[$mux findITerm A1] getNet] ne $core_head_net} { error "clock: the mux's test input is not on clk" }
 
-# Build the same levels for every domain: head, spreading buffer, drivers, hubs and taps
-# With equal depth no branch needs delay buffers. Regions with few sinks join their nearest
-# neighbour and large ones are split, so that the leaf trees under the taps are alike.
-set tap_nets {}
-set core_taps {}
-set hub_pairs {}
+# Group the sinks of every domain into taps
+# Regions with few sinks join their nearest neighbour and large ones are split, so that the leaf
+# trees under the taps are alike.
+set domain_taps [dict create]
+set domain_groups [dict create]
 foreach {domain head_net} $domains {
     set groups [dict create]
     foreach pin [$head_net getITerms] {
         if {![$pin isInputSignal] || [$pin getInst] eq $mux} continue
         lassign [centre [[$pin getInst] getBBox]] x y
-        lassign [region_of $x $y] section region
-        dict lappend groups $region [list $pin $x $y]
-        dict set section_of $domain.$region $section
+        dict lappend groups [region_of $x $y] [list $pin $x $y]
     }
     set places [dict create]
     dict for {region members} $groups {
@@ -200,17 +219,21 @@ foreach {domain head_net} $domains {
         dict unset groups $region
     }
 
-    # Split regions with many sinks along the band or the channel
-    foreach region [dict keys $groups] {
+    # Split regions with many sinks or a wide spread in halves across their longer side, until
+    # each tap has a leaf tree of one level
+    set pending [dict keys $groups]
+    while {[llength $pending]} {
+        set pending [lassign $pending region]
         set members [dict get $groups $region]
-        set parts [expr {int(ceil([llength $members] / double($tap_most_sinks)))}]
-        if {$parts < 2} continue
-        set axis [expr {[string match band* $region] ? 1 : 2}]
-        set members [lsort -real -index $axis $members]
-        set size [expr {int(ceil([llength $members] / double($parts)))}]
+        set xs [lmap member $members {lindex $member 1}]
+        set ys [lmap member $members {lindex $member 2}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $members] < 2 || ([llength $members] <= $tap_most_sinks && max($wide, $tall) <= $tap_span * $dbu)} continue
+        set members [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $members]
+        set half [expr {[llength $members] / 2}]
         dict unset groups $region
-        for {set part 0} {$part < $parts} {incr part} {
-            set piece [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        foreach part {a b} piece [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
             set sum_x 0.0
             set sum_y 0.0
             foreach member $piece {
@@ -219,15 +242,16 @@ foreach {domain head_net} $domains {
             }
             dict set groups $region$part $piece
             dict set places $region$part [list [expr {$sum_x / [llength $piece]}] [expr {$sum_y / [llength $piece]}]]
-            dict set section_of $domain.$region$part [dict get $section_of $domain.$region]
+            lappend pending $region$part
         }
     }
 
     # Give SRAM clock pins far from every ungated register taps of their own
-    # Such a pin would otherwise hang on a leaf up to 700 um away. The tree builder's root buffer
-    # under its tap stays as its leaf, so that it sits at the registers' depth.
+    # Such a pin would otherwise hang on a leaf up to 700 um away. Pins within macro_group of each
+    # other share a tap.
     if {$domain eq "core"} {
         set near_pins {}
+        set macro_taps 0
         foreach pin $macro_clocks {
             lassign [centre [$pin getBBox]] x y
             set nearest ""
@@ -241,10 +265,26 @@ foreach {domain head_net} $domains {
                 lappend near_pins $pin
                 continue
             }
-            lassign [region_of $x $y] section region
-            dict lappend groups macro$region [list $pin $x $y]
-            dict set section_of $domain.macro$region $section
-            dict set places macro$region [list $x $y]
+            set joined 0
+            dict for {region members} $groups {
+                if {![string match macro* $region]} continue
+                lassign [lindex $members 0] first fx fy
+                if {abs($fx - $x) + abs($fy - $y) <= $macro_group * $dbu} {
+                    dict lappend groups $region [list $pin $x $y]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                dict set groups macro$macro_taps [list [list $pin $x $y]]
+                incr macro_taps
+            }
+        }
+        foreach region [dict keys $groups macro*] {
+            set members [dict get $groups $region]
+            set sum_x [tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]
+            set sum_y [tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]
+            dict set places $region [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
         }
         set macro_clocks $near_pins
     }
@@ -253,61 +293,90 @@ foreach {domain head_net} $domains {
     set taps {}
     dict for {region members} $groups {
         lassign [dict get $places $region] x y
-        lappend taps [list $region $x $y [dict get $section_of $domain.$region]]
+        lappend taps [list $region $x $y]
     }
+    dict set domain_taps $domain $taps
+    dict set domain_groups $domain $groups
+}
 
-    # Load the head with one buffer, which drives the hubs' drivers
-    # The mux drives its drivers itself, since it stands where the other domains have this buffer.
+# Count the relays that every branch needs
+# A branch runs from its driver at the root to its tap along the band, then across it. Every
+# register branch gets the same number of relays, and every SRAM branch one more, since its tap
+# drives the clock pins itself where a register tap drives a level of leaf buffers. All branches
+# then have the same depth.
+proc branch_length {x y} {
+    global root_x root_y dbu
+    return [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+}
+set register_relays 0
+set macro_relays 0
+dict for {domain taps} $domain_taps {
+    foreach tap $taps {
+        lassign $tap region x y
+        set needed [expr {int(ceil([branch_length $x $y] / $relay_reach)) - 1}]
+        if {[string match macro* $region]} {
+            set macro_relays [expr {max($macro_relays, $needed)}]
+        } else {
+            set register_relays [expr {max($register_relays, $needed)}]
+        }
+    }
+}
+set register_relays [expr {max($register_relays, $macro_relays - 1)}]
+set macro_relays [expr {$register_relays + 1}]
+puts "clock: $register_relays relays on each register branch, $macro_relays on each SRAM branch"
+
+# Build each domain: head, spreading buffers, one driver a tap, relays and taps
+set tap_nets {}
+set core_taps {}
+set branches {}
+set mux_branches {}
+dict for {domain taps} $domain_taps {
+    set head_net [dict get $domains $domain]
+    set groups [dict get $domain_groups $domain]
+
+    # Load the head with spreading buffers, each driving up to spread_fanout drivers
+    # The mux drives its drivers itself, since it stands where the other domains have these buffers.
+    set spreads {}
     if {$domain eq $mux_domain} {
-        set spread $head_net
+        set spreads [list $head_net]
     } else {
-        set spread [add_net clock_${domain}_spread]
-        add_buffer clock_${domain}_spread $head_buffer [expr {$root_x - 5 * $dbu}] $root_y $head_net $spread
+        set count [expr {int(ceil([llength $taps] / double($spread_fanout)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set spread [add_net clock_${domain}_spread$index]
+            add_buffer clock_${domain}_spread$index $head_buffer [expr {$root_x - (5 + 4 * $index) * $dbu}] $root_y $head_net $spread
+            lappend spreads $spread
+        }
     }
 
-    # Give each run of up to two taps on one side of a section, and each SRAM tap alone, a hub
-    # in the band, with a driver of its own at the root. A driver reaches its hub over at most
-    # 800 um of wire, which keeps its edge near 0.3 ns at ss.
-    set hubs 0
-    foreach section [lsort -unique -integer [lmap tap $taps {lindex $tap 3}]] {
-        set own [lsort -real -index 1 [lsearch -all -inline -exact -index 3 $taps $section]]
-        set chunks [lmap tap [lsearch -all -inline -glob -index 0 $own macro*] {list $tap}]
-        foreach side {band* channel*south* channel*north*} {
-            set line [lsearch -all -inline -glob -index 0 $own $side]
-            set runs [expr {int(ceil([llength $line] / double($hub_taps)))}]
-            if {!$runs} continue
-            set size [expr {int(ceil([llength $line] / double($runs)))}]
-            for {set run 0} {$run < $runs} {incr run} {
-                lappend chunks [lrange $line [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
-            }
+    # Drive each tap from the root over its relays
+    set index 0
+    foreach tap [lsort -real -index 1 $taps] {
+        lassign $tap region x y
+        set spread [lindex $spreads [expr {$index % [llength $spreads]}]]
+        set feed [add_net clock_${domain}_feed$index]
+        set driver [add_buffer clock_${domain}_driver$index $head_buffer [expr {$root_x - 10 * $dbu}] $root_y $spread $feed]
+        set relays [expr {[string match macro* $region] ? $macro_relays : $register_relays}]
+        lassign [add_relays clock_${domain}_feed$index $feed $root_x $root_y $x $y $relays] feed cells
+        if {$domain eq $mux_domain} {
+            lappend mux_branches [list $driver {*}$cells]
+        } else {
+            lappend branches [list $driver {*}$cells]
         }
-        foreach chunk $chunks {
-            set hub_x [expr {[tcl::mathop::+ {*}[lmap tap $chunk {lindex $tap 1}]] / double([llength $chunk])}]
-            set hub_x [expr {max($root_x - $hub_reach * $dbu, min($root_x + $hub_reach * $dbu, $hub_x))}]
-            set feed [add_net clock_${domain}_feed$hubs]
-            add_buffer clock_${domain}_driver$hubs $head_buffer [expr {$root_x - 10 * $dbu}] $root_y $spread $feed
-            set hub_net [add_net clock_${domain}_hub$hubs]
-            set hub [add_buffer clock_${domain}_hub$hubs $head_buffer $hub_x $band_y $feed $hub_net]
-            lappend hub_pairs [list [$block findInst clock_${domain}_driver$hubs] $hub]
-            incr hubs
-            foreach tap $chunk {
-                lassign $tap region x y
-                set tap_net [add_net clock_${domain}_$region]
-                add_buffer clock_${domain}_tap_$region $tap_buffer $x $y $hub_net $tap_net
-                set members [dict get $groups $region]
-                foreach member $members {
-                    set pin [lindex $member 0]
-                    $pin disconnect
-                    $pin connect $tap_net
-                }
-                lappend tap_nets [$tap_net getName]
-                if {$domain eq "core"} { lappend core_taps $tap_net }
-                puts [format "clock: %s tap %s, %d sinks at %.0f %.0f um, hub at %.0f um" $domain $region \
-                    [llength $members] [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$hub_x / $dbu}]]
-            }
+        set tap_net [add_net clock_${domain}_$region]
+        add_buffer clock_${domain}_tap_$region $tap_buffer $x $y $feed $tap_net
+        set members [dict get $groups $region]
+        foreach member $members {
+            set pin [lindex $member 0]
+            $pin disconnect
+            $pin connect $tap_net
         }
+        lappend tap_nets [$tap_net getName]
+        if {$domain eq "core"} { lappend core_taps $tap_net }
+        puts [format "clock: %s tap %s, %d sinks at %.0f %.0f um, %.0f um from the root over %d relays" $domain $region \
+            [llength $members] [expr {$x / $dbu}] [expr {$y / $dbu}] [branch_length $x $y] $relays]
+        incr index
     }
-    puts [format "clock: domain %s, %d taps under %d hubs" $domain [llength $taps] $hubs]
+    puts [format "clock: domain %s, %d taps under %d spreading buffers" $domain [llength $taps] [llength $spreads]]
 }
 
 # Feed the mux's functional input from the pclk pin over two buffers
@@ -406,16 +475,19 @@ foreach pin $macro_clocks {
         [$net getName] [expr {$nearest / double($dbu)}]]
 }
 
-# Balance the hubs by size
-# Hubs near the middle of the band have short nets and run ahead of the far ones. Each round
-# times every hub's latest sink and steps the driver or hub of an early branch down a size. A
-# cell whose edge then passes 0.3 ns goes back up and stays, and the last round only does that.
+# Balance the branches with delay cells at the root
+# Branches to taps near the root have short nets and run ahead of the far ones. Each round times
+# every branch's latest sink against the latest branch before balancing, and puts a delay cell
+# ahead of the driver of each early branch, the one whose delay at ss comes nearest the branch's
+# lead without passing it by more than balance_step. A branch that a round makes late loses its
+# last delay cell. The cells stand at the root and drive only the next one, so their delays are
+# close to the Liberty's at light load.
 proc latest_under {net} {
     set latest 0.0
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
-        if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        if {[regexp {clkbuf|clkdlybuf} [[$inst getMaster] getName]]} {
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} { set latest [expr {max($latest, [latest_under $output])}] }
         } else {
@@ -426,41 +498,70 @@ proc latest_under {net} {
     return $latest
 }
 
-proc output_slew {inst} {
-    return [get_property [sta::find_pin [$inst getName]/X] slew_max]
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_4 0.29 sky130_fd_sc_hd__clkdlybuf4s18_2 0.41 sky130_fd_sc_hd__clkdlybuf4s25_2 0.57 sky130_fd_sc_hd__clkdlybuf4s50_2 0.97
+}
+set padded 0
+
+proc branch_latest {branches} {
+    estimate_parasitics -placement
+    return [lmap branch $branches {latest_under [[[lindex $branch 0] findITerm X] getNet]}]
 }
 
-set_propagated_clock [all_clocks]
-set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-set settled {}
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set latest {}
-    foreach pair $hub_pairs {
-        lappend latest [latest_under [[[lindex $pair 1] findITerm X] getNet]]
-    }
-    set target [tcl::mathfunc::max {*}$latest]
-    set changed 0
-    foreach pair $hub_pairs late $latest {
-        set stepped 0
-        foreach inst $pair {
-            if {$inst in $settled} continue
-            set index [lsearch $sizes [[$inst getMaster] getName]]
-            if {[output_slew $inst] > $balance_slew && $index > 0} {
-                $inst swapMaster [$db findMaster [lindex $sizes [expr {$index - 1}]]]
-                lappend settled $inst
+proc balance {name branches target} {
+    global balance_rounds balance_step delay_cells padded
+    set padding [dict create]
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set latest [branch_latest $branches]
+        set changed 0
+        foreach branch $branches late $latest {
+            set driver [lindex $branch 0]
+            set lead [expr {$target - $late}]
+            set cells [expr {[dict exists $padding $driver] ? [dict get $padding $driver] : {}}]
+
+            # Take out the last delay cell of a late branch
+            if {$lead < -$balance_step && [llength $cells]} {
+                set cell [lindex $cells end]
+                set input [[$cell findITerm A] getNet]
+                set output [[$cell findITerm X] getNet]
+                [$driver findITerm A] disconnect
+                [$driver findITerm A] connect $input
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $output
+                dict set padding $driver [lrange $cells 0 end-1]
                 incr changed
-            } elseif {$round < $balance_rounds && !$stepped && $target - $late > $balance_step
-                && $index < [llength $sizes] - 1} {
-                $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
-                set stepped 1
-                incr changed
+                continue
             }
+
+            # Put a delay cell ahead of the driver of an early branch
+            if {$round == $balance_rounds || $lead <= $balance_step} continue
+            set choice ""
+            dict for {master delay} $delay_cells {
+                if {$delay <= $lead + $balance_step} { set choice $master }
+            }
+            if {$choice eq ""} continue
+            set net [add_net clock_pad$padded]
+            lassign [centre [$driver getBBox]] x y
+            set cell [add_buffer clock_pad$padded $choice $x $y [[$driver findITerm A] getNet] $net]
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $net
+            dict lappend padding $driver $cell
+            incr padded
+            incr changed
         }
+        puts [format "clock: %s balance round %d, branches %.3f to %.3f ns against %.3f, %d changed" $name $round \
+            [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest] $target $changed]
     }
-    puts [format "clock: balance round %d, hubs %.3f to %.3f ns, %d resized" $round \
-        [tcl::mathfunc::min {*}$latest] $target $changed]
 }
+
+# Balance the clk branches in mission mode, then the APB branches behind the mux in test mode
+# against the same target, since only in test mode does clk reach them.
+set_propagated_clock [all_clocks]
+set target [tcl::mathfunc::max {*}[branch_latest $branches]]
+balance clk $branches $target
+set_case_analysis 1 [get_ports test_mode]
+balance apb $mux_branches $target
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Report the tree

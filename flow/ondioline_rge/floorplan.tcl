@@ -36,22 +36,23 @@ set macro_width [expr {[$macro_master getHeight] / double($dbu)}]
 set macro_height [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_area [expr {10 * $macro_area_each}]
 
-# Size the core from the utilization of the area that the macros leave free
+# Size the core so that the cells and the macros fill the utilization
 # The die is aspect:1 with the margins outside the core, so its height h solves
 # (aspect * h - 2 margin_x) (h - 2 margin_y) = core area.
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set a $aspect
 set b [expr {-2.0 * $margin_x - 2.0 * $aspect * $margin_y}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {$aspect * $die_height - 2.0 * $margin_x}]
 set core_height [expr {$die_height - 2.0 * $margin_y}]
-set channel [expr {($core_width - 5 * $macro_width) / 4.0}]
+set span [expr {5 * $macro_width + [tcl::mathop::+ {*}$channel_widths]}]
+set row_end [expr {($core_width - $span) / 2.0}]
 set band [expr {$core_height - 2 * $macro_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, channels %.1f um, band %.1f um" \
-    $cell_area $macro_area $core_width $core_height $channel $band]
-if {$channel < 20.0 || $band < 60.0} {
-    error "floorplan: channels of $channel um and a band of $band um leave no room for the logic"
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, channels %s um, row ends %.1f um, band %.1f um" \
+    $cell_area $macro_area $core_width $core_height $channel_widths $row_end $band]
+if {$row_end < 0.0 || $band < 100.0} {
+    error "floorplan: row ends of $row_end um and a band of $band um leave no room for the logic"
 }
 
 # Name each macro by its slot
@@ -143,14 +144,17 @@ proc pins_on_track {inst} {
 }
 
 # Place the columns on the site grid and the rows on the row grid
-# Each column takes the one of two neighboring sites that puts more of its macros' pins on tracks,
-# since met4 has twice the site pitch. The core ends exactly at the outer macro edges, so the
-# macros are flush with it.
+# The columns are packed toward the middle with the channel widths given. Each column takes the one
+# of two neighboring sites that puts more of its macros' pins on tracks, since met4 has twice the
+# site pitch. The rows are flush with the core's north and south edges.
+set core_x0 [snap $margin_x $site_width]
 set core_y0 [snap $margin_y $row_height]
+set core_x1 [expr {$core_x0 + [snap $core_width $site_width]}]
 set north_y [expr {$core_y0 + [snap [expr {$core_height - $macro_height}] $row_height]}]
 set column_x {}
+set left [expr {$core_x0 + $row_end}]
 for {set column 0} {$column < 5} {incr column} {
-    set target [snap [expr {$margin_x + $column * ($macro_width + $channel)}] $site_width]
+    set target [snap $left $site_width]
     set best ""
     foreach x [list $target [expr {$target + $site_width}]] {
         set reached 0
@@ -165,18 +169,17 @@ for {set column 0} {$column < 5} {incr column} {
         }
     }
     lappend column_x $best_x
+    set left [expr {$best_x + $macro_width + [lindex [concat $channel_widths 0] $column]}]
 }
-set core_x0 [lindex $column_x 0]
-set core_x1 [expr {[lindex $column_x 4] + $macro_width}]
 set core_y1 [expr {$north_y + $macro_height}]
 set die_x1 [snap [expr {$core_x1 + $margin_x}] $site_width]
 set die_y1 [snap [expr {$core_y1 + $margin_y}] $row_height]
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 
-# Move the core's north and east edges back out to the macros
-# initialize_floorplan trims the core to whole rows and sites, which would leave the north row and
-# the east column sticking out of it. The rows stay as made.
+# Move the core's north edge back out to the macros
+# initialize_floorplan trims the core to whole rows, which would leave the north row sticking out
+# of it. The rows stay as made.
 $block setCoreArea [odb::new_Rect [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
     [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 puts [format "floorplan: die %.2f x %.2f um, aspect %.3f" $die_x1 $die_y1 [expr {$die_x1 / $die_y1}]]
@@ -220,13 +223,25 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
-# Place the pins: hit on the west and records on the east edge, both across the band
-set band_region [format "%.2f-%.2f" [expr {$band_y0 + 10.0}] [expr {$band_y1 - 10.0}]]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$band_region
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$band_region
+# Place the pins: hit on the west and records on the east edge, in the middle of the band
+set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
+set side_region [format "%.2f-%.2f" [expr {$band_middle - $side_pin_span / 2.0}] [expr {$band_middle + $side_pin_span / 2.0}]]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$side_region
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$side_region
 
-# Spread the south pins over the mouths of the four south channels
-foreach {column patterns} $south_pins {
+# Put clk in the middle of its channel's mouth
+# The trunk rises through that channel, and the first clock buffer stands just above the pin, so
+# the outside driver sees only a few microns of wire.
+set clock_channel [dict get $south_pins clock_channel]
+set clock_x [snap [expr {([lindex $column_x [expr {$clock_channel - 1}]] + $macro_width + [lindex $column_x $clock_channel]) / 2.0}] \
+    [track_pitch [dict get $pin_layers vertical]]]
+set clock_x [expr {$clock_x + [track_pitch [dict get $pin_layers vertical]] / 2.0}]
+place_pin -pin_name clk -layer [dict get $pin_layers vertical] -location [list $clock_x 0.5] -pin_size {0.28 1.0} \
+    -force_to_die_boundary
+puts [format "floorplan: clk at %.2f um on the south edge" $clock_x]
+
+# Spread the other south pins over the mouths of the four south channels
+dict for {column patterns} [dict remove $south_pins clock_channel] {
     set x0 [expr {[lindex $column_x [expr {$column - 1}]] + $macro_width + 4.0}]
     set x1 [expr {[lindex $column_x $column] - 4.0}]
     set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "bottom:%.2f-%.2f" $x0 $x1]

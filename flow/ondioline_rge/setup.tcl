@@ -53,6 +53,7 @@ set macro_rows {
     south {bank0 bank1 queue0 bank2 bank3}
 }
 set dout1_sides {east west east east west}
+set channel_widths {280.0 150.0 150.0 280.0}
 set macro_patterns {
     bank {g_bank\[(\d)\]\.u_ring_bank}
     queue {u_frontier_queue\.g_macro\[(\d)\]}
@@ -60,8 +61,9 @@ set macro_patterns {
 set macro_halo 2.0
 set mouth_depth 40.0
 
-# Routing layers
+# Routing layers, and their global-route derates
 set signal_layers met1-met4
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set clock_layers met3-met4
 set supply_layers {met4 met5}
 
@@ -75,9 +77,11 @@ set hold_margin 0.05
 # Pins by edge, the south ones by channel from west to east
 set west_pins {hit_*}
 set east_pins {rec_*}
+set side_pin_span 300.0
 set south_pins {
+    clock_channel 2
     1 {pwdata[*]}
-    2 {clk rst_n test_mode scan_en scan_in[*] scan_out[*]}
+    2 {rst_n test_mode scan_en scan_in[*] scan_out[*]}
     3 {pclk presetn psel penable pwrite paddr[*]}
     4 {prdata[*] pready pslverr}
 }
