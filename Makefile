@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
-.PHONY: unit-pictures all grade synth floorplan scan pdn place placed cts groute route final signoff ci-place check-floorplan test-floorplan-check \
+.PHONY: unit-pictures all grade synth floorplan scan pdn place placed cts groute route eco final signoff ci-place check-floorplan test-floorplan-check \
         bench function cases-check mutant-r23 model ci FORCE
 .DELETE_ON_ERROR:
 
@@ -132,12 +132,22 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp $(BUILD_DIR)/groute.odb
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/lib/droute.tcl > $(basename $@).out \
 	    || { tail -20 $(basename $@).out; exit 1; }
 
+eco: $(BUILD_DIR)/eco.odb
+
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/eco.tcl flow/$(BLOCK)/route.tcl -- '$(TOOLS)' $(THREADS)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/route.odb
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/lib/eco.tcl > $(basename $@).out \
+	    || { tail -20 $(basename $@).out; exit 1; }
+	@grep "^eco:" $(basename $@).out
+
 final: $(BUILD_DIR)/final.odb
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/lib/final.tcl -- '$(TOOLS)' $(THREADS)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp $(BUILD_DIR)/eco.odb
 	$(OPENROAD) -log $(BUILD_DIR)/final.log flow/lib/final.tcl > $(basename $@).out \
 	    || { tail -20 $(basename $@).out; exit 1; }
 	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$(BUILD_DIR)/final.png \

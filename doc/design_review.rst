@@ -10,10 +10,11 @@ operation. Rows A-2 to A-7 come from the review of the shared moment
 accumulator, which replaced the lanes' own moment pipelines after run r12. That
 review was worked from the requirements, the specification of r12 and the
 change's plan alone, with a cycle model of the change's rules searched
-exhaustively for three lanes (the model is not part of the repository). Rows
-C-7 to C-9 are gaps of the verification itself: a directed test that does not
-show its fault, mutants of the sign-off that the bench let pass, and a rule
-that no case showed.
+exhaustively for three lanes (the model is not part of the repository). Row
+C-6 comes from the review of the closure runs, and rows N-1 to N-5 from the
+review of the outline that replaced it. Rows C-7 to C-9 are gaps of the
+verification itself: a directed test that does not show its fault, mutants of
+the sign-off that the bench let pass, and a rule that no case showed.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +392,22 @@ that no case showed.
        of 2459.62 x 1637.44 um at 46%, with 79.2 um channels and a 233.3 um
        band.
      - Synthesis and floorplan of run r15
+   * - C-6
+     - The outline counted 46% as the cells over the core less the macros.
+       By the count of ``initialize_floorplan -utilization`` and of the
+       sign-off that is about 86%, with a 240 um band. Run r20 counted 1,469,
+       1,659 and 1,170 nets across the three middle macro columns against
+       1,220 raw and 813 derated tracks, and r26 at 30% by the same count
+       still overflowed.
+     - High
+     - 46% now counts the synthesized cells and the macros over the core
+       (3289 x 2193 um, die 3348.80 x 2230.40 um), with two macro rows on
+       the north and south edges, a band of 826 um and each unit placed
+       compact in its middle. The floorplan check counts the new way and
+       fails the old outline (``make test-floorplan-check``).
+     - Crossing report at global placement and global routing (runs r30 to
+       r33 and r36), the floorplan check, and the global and detailed
+       routes of run r36
    * - C-7
      - The directed test of R2-3 does not show its fault. Seed control
        without the pending-mark term of the window hold (``hold_valid`` set
@@ -460,3 +477,52 @@ that no case showed.
      - ``overflow`` run (``test=overflow,then=slot_reuse``): ``SEED_DROPS``
        2, the kept seed's record and ``STALLS`` above 0. Without marker 6
        the model expects five records and the run fails at the second
+   * - N-1
+     - A trunk built to 0.22 ns of slew misses 3.5 ns of insertion: a
+       ``clkbuf_16`` then drives 490 to 640 um, and the 3.0 to 3.1 mm to
+       the ``clk1`` pins of banks 4 and 7 takes 6 to 7 stages.
+     - High
+     - The branches from the root are built to about 0.3 ns at ss, a relay
+       every 850 um of Manhattan distance at most, and only the leaf stage
+       to 0.22 ns. The specification budgets insertion stage by stage. The
+       insertion is still over its limit (open, see the clock tree
+       section of the specification).
+     - Clock report at the clock stage (runs r34 and r35) and on the
+       routed block (run r36)
+   * - N-2
+     - A ``clk`` pin in the middle of the die faces a macro, so the port net
+       runs at least 230 um in the margin and the outside ``buf_2`` gives
+       0.54 ns of slew.
+     - High
+     - ``clk`` stands in the middle of channel 2's south mouth, beside the
+       queue column, and the port buffer 12 um above it.
+     - The floorplan check's ``clock_pin`` item, and the clock report's
+       slew at the port buffer (run r36)
+   * - N-3
+     - A useful-skew reserve for the bank read spends skew that the derates
+       on the long unshared branches to the macro clock pins already take.
+     - Medium
+     - No useful skew. The branches are balanced to one latest arrival, the
+       SRAM branches included. If the bank read stays short of its half
+       cycle, the byte compares move into PUSH.
+     - Clock report and setup of the bank read at ss (run r36)
+   * - N-4
+     - The shared ``dout1`` channels overflow at their mouths (about 300
+       nets against about 152 at 70% of a 100 um mouth), which a line along
+       the whole band edge averages away.
+     - High
+     - The crossing report counts each channel mouth on its own. Channels 1
+       and 4 are 280 um wide and channels 2 and 3, each with two port-0 or
+       pin sides, 150 um. At 100 um, channel 2's south mouth carried 87% of
+       its derated tracks at global placement (run r30), and channel 3's 99%
+       at global routing (run r31).
+     - Crossing report per mouth (runs r30 to r33 and r36)
+   * - N-5
+     - PUSH carried two legs of wire when the flags were registered beside
+       pins up to 530 um into the channel and the marks went back to a table
+       in the channel.
+     - Medium
+     - The pending-mark tables stay with push compaction in the band, and
+       the flow moves each bank's flag and charge registers to its channel's
+       band end, 15 um inside the mouth.
+     - Setup at ss on the PUSH group (run r36)

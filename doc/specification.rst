@@ -273,6 +273,18 @@ window are not read.
      - 6
      - Queue port-0 write. A cell written here can be popped in the next cycle
 
+**Timing budgets.** At ss with the long-life derates a stage has the 12.5 ns
+cycle less 0.375 ns of setup uncertainty, about 0.3 ns of setup and the
+derates' share on the unshared clock branches (about 0.25 ns), so about
+11.6 ns. READ has half of it: the read data leaves the macro
+0.53 ns x 1.10 x 1.07 = 0.62 ns after the falling edge, which leaves about
+4.5 ns for the byte compares and the flag and charge registers at the band end
+of the bank's channel. PUSH has the whole 11.6 ns: about 1.3 ns for up to
+1.2 mm of repeated wire from those registers to the lanes, and about 10.3 ns
+for the crossbar, the masks, the candidates, compaction's inputs and the
+mark-table entries. If the bank read does not fit its half cycle, the byte
+compares move into PUSH and the bank registers the raw bytes.
+
 **Arbitration.** The requests of one cycle are ranked by the age of their cells,
 and the two requests of one cell by word order. The arbiter grants the longest
 prefix of that ranking in which no two requests need one bank at different
@@ -599,130 +611,135 @@ for each net to stay inside 54 mV.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree clocks about 7,700 flip-flops and the twenty macro clock
-pins in four domains: the ungated core (2,780 flip-flops and the macros), and
-the lanes (3,006), the classifier (1,530) and the ingest (384) behind their
-clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``). In
-test mode the 279 APB registers join it through the clock mux. Every sink
-counts: insertion delay at most 3.5 ns, skew at most 0.6 ns and slew at most
-0.35 ns at every corner, in both modes. Sign-off also holds clock-pin slew to
-150 ps at the typical corner, which is about 0.22 ns at the slow corner, so
-the leaf nets are built to 0.22 ns.
+The ``clk`` tree clocks about 8,000 flip-flops and the twenty macro clock
+pins in four domains: the ungated core (the ring banks, the queue, the
+request stage, push compaction and the macros), and the lanes, the
+classifier and the ingest behind their clock gates
+(``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``). In test mode the
+279 APB registers join it through the clock mux. Every sink counts: insertion
+delay at most 3.5 ns, skew at most 0.6 ns and slew at most 0.35 ns at every
+corner, in both modes. Sign-off also holds clock-pin slew to 150 ps at the
+typical corner, which is about 0.22 ns at the slow corner, so the leaf nets
+are built to 0.22 ns.
 
-At the slow corner with the ageing derate, a ``clkbuf_16`` keeps its edge
-near 0.3 ns up to about 0.17 pF, which is 800 um of clock wire at the
-estimate's 0.215 fF/um, and then takes about 0.55 ns. The sinks lie up to
-2.7 mm of wire from the ``clk`` pin, a gated domain can branch off only at
-its gate, and a gate drives little more than one buffer. Every domain
-therefore has the same seven stages from the pin, and no branch needs delay
-buffers:
+``clk`` enters at the south mouth of channel 2, and a ``clkbuf_16`` 12 um
+above the pin drives the trunk up the channel to the root at the band's south
+edge. The heads of the domains stand at the root: the three clock gates, a
+``clkbuf_16`` for the core, and the APB clock mux, whose test input takes the
+core head's output. From the root every tap has a branch of its own:
 
-.. list-table:: Stages of the tree, with the delays to the latest sink at ss
+.. list-table:: Stages from the pin, with late delays at ss on the placement estimate of run r35, along the latest branch without delay cells
    :header-rows: 1
-   :widths: 16 20 24 28 12
+   :widths: 16 22 30 16
 
    * - Stage
      - Cell
-     - Placed
-     - Load
+     - Placed and loaded
      - Delay (ns)
    * - Port buffer
      - ``clkbuf_16``
-     - at the ``clk`` pin
-     - 780 um of trunk up its channel, the heads
-     - 0.57
+     - at the pin, 700 um of trunk and the heads
+     - 0.57 with the pin
    * - Head
-     - clock gate (``sdlclkp_4``), or ``clkbuf_4`` for the core
-     - root, in the band at the mouth of the pin's channel
-     - one spreading buffer
-     - 0.45
+     - clock gate (``sdlclkp_4``) or ``clkbuf_16``
+     - root, up to 8 spreading buffers
+     - 0.51
    * - Spreading buffer
      - ``clkbuf_16``
-     - root
-     - up to 24 drivers
+     - root, up to 16 drivers
      - 0.47
+   * - Delay cells
+     - ``clkbuf_4``, ``clkdlybuf4s18_2``, ``_s25_2`` or ``_s50_2``
+     - root, only on early branches
+     - 0 to 1.3
    * - Driver
-     - ``clkbuf_16``, ``_8`` or ``_4``
-     - root
-     - one hub, up to 800 um away
-     - 0.59
-   * - Hub
-     - ``clkbuf_16``, ``_8`` or ``_4``
-     - band, beside its taps
-     - two taps on one side of a section
-     - 0.56
+     - ``clkbuf_16``
+     - root, first third of the branch
+     - 0.54
+   * - Relays
+     - ``clkbuf_16``
+     - evenly along the branch, two on a register branch and three on an
+       SRAM branch, each segment at most 850 um
+     - 0.54 and 0.53
    * - Tap
      - ``clkbuf_16``
-     - centre of its sinks
-     - leaf buffers of up to 100 sinks
-     - 0.53
+     - centre of up to 100 sinks within 200 um, or the SRAM clock pins
+       within 100 um of each other
+     - 0.48
    * - Leaf
      - ``clkbuf_4`` to ``clkbuf_16``
-     - up to 20 sinks within 50 um
-     - sinks
-     - 0.41
+     - up to 20 sinks within 50 um (register taps only)
+     - 0.36
 
-The port buffer's figure includes the pin's outside driver. The budget sums to
-3.58 ns, 0.08 ns over the limit, at the north end of the channel between
-columns 4 and 5, whose driver and hub nets are near their 800 um. The root
-sits at the mouth of the pin's channel because one ``clkbuf_16`` drives only
-about 850 um of trunk within 0.35 ns.
+A ``clkbuf_16`` keeps its edge near 0.3 ns at ss over about 850 um of clock
+wire. The farthest taps lie about 2.2 mm from the root (the classifier at the
+east end) and the farthest SRAM clock pins, the ``clk1`` pins at the far ends
+of the channels, about 2.7 mm, so every register branch has two relays and
+every SRAM branch three, and both kinds then have the same depth. Along the
+latest branch, a classifier tap at the band's east end, the sink is clocked
+4.00 ns after the pin edge: 1.55 ns to the spreading buffer's output, 1.61 ns
+in the driver and two relays, and 0.84 ns in the tap and the leaf. The 3.5 ns
+limit is not met. The head, the spreading buffer, the tap and the leaf take
+1.82 ns without covering any distance, and the port buffer, the driver and
+the relays carry about 2.9 mm of wire in the other 2.18 ns.
 
-The clock mux (``mux2_4``) stands in the APB domain where the other domains
-have their spreading buffer, so its test input takes the core head's output
-and the APB registers are clocked with the core in test mode. ``pclk``
-reaches the mux's other input over a buffer at its pin and a repeater halfway
-to the root, which gives it the same seven stages.
+Branches to taps near the root run ahead of the far ones, by up to 1.5 ns.
+The clock script times every branch's latest sink at ss on the placement
+estimate, and puts delay cells at the root ahead of the driver of each early
+branch until it is within 0.1 ns of the latest branch. The APB branches are
+balanced the same way with ``test_mode`` at 1, so that ``clk`` reaches them
+through the mux. The skew is then the branches' remaining spread, the spread
+inside each tap's leaf tree, and the derates' share on the unshared part of
+the branches, about 0.17 ns for each ns of unshared delay. No useful skew is
+reserved for any path.
 
 The clock script of the flow builds this by query, so that it follows the
 placement:
 
-#. It finds the band, the channels between the macro columns, the gates and
-   the mux. Each sink falls in a region, the band west or east of a channel's
-   mouth or one end of a channel, and each region is a tap. A region with
-   fewer than 16 sinks joins its nearest neighbour, and one with more than 100
-   is split along the band or the channel.
+#. It finds the band, the channels, the gates and the mux. Each sink falls in
+   a region, the band west or east of a channel's mouth or one end of a
+   channel. A region with fewer than 16 sinks joins its nearest neighbour, and
+   one with more than 100 sinks or wider than 200 um is cut in halves across
+   its longer side until each part fits.
 #. An SRAM clock pin with an ungated flip-flop within 150 um is taken off the
-   net while the tree builder runs, because the builder would give the macros
-   a tree of their own and delay the register tree to match. After the tree
-   is built it joins the nearest leaf net of the ungated tree. A pin farther
-   from every ungated register gets a tap of its own.
-#. The tree builder builds only the leaf trees under the taps. Where its root
-   buffer under a tap drives a level of buffers, the script removes it, since
-   the tap already stands where the builder puts its root.
-#. Six rounds of timing at ss step the drivers and hubs of early branches down
-   a size, and back up where their edge would pass 0.3 ns.
+   net while the tree builder runs and joins the nearest leaf net of the
+   ungated tree afterwards. Every other SRAM clock pin gets a tap of its own,
+   shared only with pins within 100 um.
+#. The tree builder builds only the leaf trees under the register taps.
+   Where its root buffer under a tap drives a level of buffers, the script
+   removes it, since the tap already stands where the builder puts its root.
+#. Up to six rounds add or remove delay cells at the root, as above.
 #. Hold repair in the clock stage runs again with ``test_mode`` free, so that
    ``clk`` reaches the APB registers through the mux and the chain paths into
    them are repaired as in shift.
 #. Every clock net that reaches no register or macro clock pin gets the
    double-width, double-spacing rule on met3 and met4 after global routing.
+   Set before it, the rule was dropped by the global router net by net to
+   relieve overflow (run r37), so the detailed router follows guides that
+   were made without it, and part of the trunk lands off met3 and met4.
 
-The tree as built on the placed database of run r12, at the clock stage with
+The tree on the placed database of run r35, at the clock stage with
 parasitics estimated from placement (scripts/clock_report.tcl):
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and corner
+   * - Corner
      - Insertion (ns)
      - Skew (ns)
      - Slew (ns)
-   * - func and shift, ss
-     - 3.581
-     - 0.655
-     - 0.347
-   * - func and shift, tt
-     - 2.088
-     - 0.445
-     - 0.234
-   * - func and shift, ff
-     - 1.454
+   * - ss, func and shift
+     - 4.280
+     - 0.529
      - 0.334
-     - 0.183
-
-Insertion and skew at ss miss their limits by 0.08 and 0.06 ns, and ``pclk``
-alone reaches 3.53 ns there. The tree has not yet been routed and extracted.
+   * - tt, func and shift
+     - 2.460
+     - 0.337
+     - 0.206
+   * - ff, func and shift
+     - 1.705
+     - 0.260
+     - 0.159
 
 Scan
 ~~~~

@@ -278,6 +278,69 @@ took a clean clone of the commit named.
      - not run
      - not run
      - 0.47
+   * - r29
+     - fb83332's tree, ``make function``
+     - bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.47
+   * - r30
+     - fb83332 with the outline at 46% of cells and macros, channels 250/100/100/250 um
+     - clock tree
+     - -1.26
+     - -81
+     - +0.05
+     - not run
+     - not run
+     - 0.47
+   * - r31
+     - r30 with channel 2 at 150 um
+     - global route
+     - -2.49
+     - -1,255
+     - -0.20
+     - 1,645
+     - not run
+     - 0.47
+   * - r32
+     - channels 280/150/150/280 um, routability-driven placement
+     - global route of the placed database
+     - -1.99
+     - -439
+     - not run
+     - 156
+     - not run
+     - 0.47
+   * - r33
+     - channels 280/150/150/280 um, density 0.50
+     - global route of the placed database
+     - -2.16
+     - -309
+     - not run
+     - 249
+     - not run
+     - 0.47
+   * - r34
+     - r30's placement, a tree with one branch a tap
+     - clock tree
+     - -1.30
+     - -221
+     - +0.05
+     - not run
+     - not run
+     - 0.47
+   * - r35
+     - r34 with delay cells at the root
+     - clock tree
+     - -1.49
+     - -298
+     - +0.03
+     - not run
+     - not run
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -290,9 +353,11 @@ and r11's, r12's, r18's and r27's that of sign-off on the extracted layout. Thei
 is the global router's total over all layers, and their DRC count the
 detailed router's violations after its second pass.
 
-The slack of r20, r22, r23 and r26 is that of the global routes, with their
-parasitics, r28's that of global placement, and r21's that of detailed
-placement. r24 and r25 routed only the
+The slack of r20, r22, r23, r26 and r31 is that of the global routes, with
+their parasitics, r28's that of global placement, r21's, r32's and r33's that
+of detailed placement, and r30's, r34's and r35's that of the clock stage
+after its repairs. The overflow of r32 and r33 is that of a global route of
+the placed database, before the clock tree. r24 and r25 routed only the
 clock nets, so their DRC column counts the detailed router's violations on
 those alone.
 
@@ -311,6 +376,7 @@ Records of the runs that decided something:
 - r18_release.rst: the release run, its first sign-off stopped by clock nets named like their buffers, and the second (r18; r19 is the placement of the change held back from it)
 - r20_band_crossings.rst: the nets across the macro columns against their tracks, gain buffering, hold on the global routes, the raw tracks, the clock routed alone, 30% utilization and the accumulator in one region (r20 to r26, r28)
 - r27_last_whole_run.rst: the whole run of main with hold repaired on the global routes, against the release run r18
+- r29_outline_by_cells_and_macros.rst: the bench against the control mutants, the outline at 46% of cells and macros, its channel widths, routability-driven placement and the clock tree of one branch a tap (r29 to r35)
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the

@@ -1,7 +1,7 @@
 # Final database stage
 
 source flow/lib/common.tcl
-read_stage route
+read_stage eco
 read_constraints
 global_connect
 

@@ -6,11 +6,6 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $block_dir/route.tcl
 
-# Give the clock trunk its double width and spacing before the first route
-# The router then keeps trunk wires on met3 and met4 at the rule's width through detailed routing.
-source flow/grade/clock_ndr.tcl
-assign_clock_trunk_rule
-
 # Route once for the parasitics of hold repair
 global_route -congestion_iterations 10 -allow_congestion -verbose
 
@@ -33,6 +28,12 @@ global_route -congestion_iterations 10 -congestion_report_file $build_dir/conges
 # Report overflow by region
 set report $build_dir/congestion.rpt
 source $block_dir/congestion.tcl
+
+# Give the clock trunk its double width and spacing for the detailed router
+# With the rule set before global routing, the router dropped it net by net to relieve overflow
+# (GRT-0273 on 269 clock nets in 15 minutes, run r37) and routed the design again each time.
+source flow/grade/clock_ndr.tcl
+assign_clock_trunk_rule
 
 # Report timing on the global routes
 read_constraints

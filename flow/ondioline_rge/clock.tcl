@@ -14,6 +14,8 @@ set tap_span 200
 set spread_fanout 16
 set macro_group 100
 set relay_reach 850
+set driver_columns 20
+set driver_pitch 8
 set macro_reach 150
 set balance_rounds 6
 set balance_step 0.1
@@ -40,20 +42,24 @@ proc add_buffer {name master x y input output} {
 }
 
 # Repeat a net toward its far end with the given number of relays, evenly spaced
-# A clkbuf_16 keeps its edge near 0.3 ns at ss over about 850 um of wire. The relays run along x
-# first and then along y, or the other way round, where the trunk rule puts the wire on met3 and
-# met4.
-proc add_relays {name net x0 y0 x1 y1 relays {first x}} {
-    global trunk_buffer
-    set run [expr {$first eq "x" ? abs($x1 - $x0) : abs($y1 - $y0)}]
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# A clkbuf_16 keeps its edge near 0.3 ns at ss over about 850 um of wire. Within the band the
+# relays lie on the straight line to the far end, so that the branches fan out from the root
+# instead of sharing one row of gcells. A far end in a channel is reached through the band and
+# then straight along the channel.
+proc add_relays {name net x0 y0 x1 y1 relays} {
+    global trunk_buffer band_y0 band_y1
+    set edge [expr {max($band_y0, min($band_y1, $y1))}]
+    set slant [expr {max(1, abs($x1 - $x0) + abs($edge - $y0))}]
     set cells {}
     for {set relay 1} {$relay <= $relays} {incr relay} {
-        set along [expr {$relay * $length / double($relays + 1)}]
-        set dx [expr {$first eq "x" ? min($along, $run) : max(0.0, $along - $run)}]
-        set dy [expr {$first eq "x" ? max(0.0, $along - $run) : min($along, $run)}]
-        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $dx}]
-        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $dy}]
+        set along [expr {$relay / double($relays + 1) * ($slant + abs($y1 - $edge))}]
+        if {$along <= $slant} {
+            set x [expr {$x0 + ($x1 - $x0) * $along / $slant}]
+            set y [expr {$y0 + ($edge - $y0) * $along / $slant}]
+        } else {
+            set x $x1
+            set y [expr {$edge + ($y1 > $edge ? 1 : -1) * ($along - $slant)}]
+        }
         set next [add_net ${name}_relay$relay]
         lappend cells [add_buffer ${name}_relay$relay $trunk_buffer $x $y $net $next]
         set net $next
@@ -330,6 +336,7 @@ set tap_nets {}
 set core_taps {}
 set branches {}
 set mux_branches {}
+set drivers 0
 dict for {domain taps} $domain_taps {
     set head_net [dict get $domains $domain]
     set groups [dict get $domain_groups $domain]
@@ -349,14 +356,19 @@ dict for {domain taps} $domain_taps {
     }
 
     # Drive each tap from the root over its relays
+    # The drivers stand on a grid of driver_pitch around the root, so that the branches leave it
+    # through different gcells.
     set index 0
     foreach tap [lsort -real -index 1 $taps] {
         lassign $tap region x y
         set spread [lindex $spreads [expr {$index % [llength $spreads]}]]
         set feed [add_net clock_${domain}_feed$index]
-        set driver [add_buffer clock_${domain}_driver$index $head_buffer [expr {$root_x - 10 * $dbu}] $root_y $spread $feed]
+        set driver_x [expr {$root_x + (($drivers % $driver_columns) - $driver_columns / 2) * $driver_pitch * $dbu}]
+        set driver_y [expr {$root_y + ($drivers / $driver_columns) * $driver_pitch * $dbu}]
+        set driver [add_buffer clock_${domain}_driver$index $head_buffer $driver_x $driver_y $spread $feed]
+        incr drivers
         set relays [expr {[string match macro* $region] ? $macro_relays : $register_relays}]
-        lassign [add_relays clock_${domain}_feed$index $feed $root_x $root_y $x $y $relays] feed cells
+        lassign [add_relays clock_${domain}_feed$index $feed $driver_x $driver_y $x $y $relays] feed cells
         if {$domain eq $mux_domain} {
             lappend mux_branches [list $driver {*}$cells]
         } else {
