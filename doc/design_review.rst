@@ -494,8 +494,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
        runs at least 230 um in the margin and the outside ``buf_2`` gives
        0.54 ns of slew.
      - High
-     - ``clk`` stands in the middle of channel 2's south mouth, beside the
-       queue column, and the port buffer 12 um above it.
+     - ``clk`` stands in the middle of channel 3's south mouth, beside the
+       queue column and nearest the middle of the logic, and the port buffer
+       12 um above it.
      - The floorplan check's ``clock_pin`` item, and the clock report's
        slew at the port buffer (run r36)
    * - N-3

@@ -546,8 +546,10 @@ The columns are packed toward the middle, and each channel is as wide as the
 nets through its mouth need. Channels 1 and 4 carry two banks' ``dout1``
 sides each (flags, charges, ``addr1`` and ``csb1`` of two banks and their share
 of the write and mark buses). Channel 2 meets the port-0 sides of bank 1 and
-queue 0, the pins of the clock, the resets and the scan chains, and the clock
-trunk. Channel 3 carries queue 0's read data and bank 2's port 0.
+queue 0 and the APB control pins. Channel 3 carries queue 0's read data, bank
+2's port 0, the pins of the clock, the resets and the scan chains, and the
+clock trunk. Its mouth lies nearest the middle of the logic, so the clock
+branches leave the root both ways.
 
 .. list-table::
    :header-rows: 1
@@ -558,9 +560,10 @@ trunk. Channel 3 carries queue 0's read data and bank 2's port 0.
      - 173.4
    * - Channel 1, ``dout1`` of banks 0, 1, 4 and 5
      - 280
-   * - Channel 2, port 0 of bank 1 and queue 0
+   * - Channel 2, port 0 of bank 1 and queue 0, APB control pins
      - 150
-   * - Channel 3, ``dout1`` of the queue, port 0 of bank 2
+   * - Channel 3, ``dout1`` of the queue, port 0 of bank 2, clock, reset and
+       scan pins
      - 150
    * - Channel 4, ``dout1`` of banks 2, 3, 6 and 7
      - 280
@@ -622,7 +625,7 @@ corner, in both modes. Sign-off also holds clock-pin slew to 150 ps at the
 typical corner, which is about 0.22 ns at the slow corner, so the leaf nets
 are built to 0.22 ns.
 
-``clk`` enters at the south mouth of channel 2, and a ``clkbuf_16`` 12 um
+``clk`` enters at the south mouth of channel 3, and a ``clkbuf_16`` 12 um
 above the pin drives the trunk up the channel to the root at the band's south
 edge. The heads of the domains stand at the root: the three clock gates, a
 ``clkbuf_16`` for the core, and the APB clock mux, whose test input takes the
@@ -654,12 +657,14 @@ core head's output. From the root every tap has a branch of its own:
      - 0 to 1.3
    * - Driver
      - ``clkbuf_16``
-     - root, first third of the branch
+     - a grid of 20 columns at 8 um around the root, first third of the
+       branch
      - 0.54
    * - Relays
      - ``clkbuf_16``
-     - evenly along the branch, two on a register branch and three on an
-       SRAM branch, each segment at most 850 um
+     - evenly along the branch, on the straight line to the tap within the
+       band and then along the channel, two on a register branch and three
+       on an SRAM branch, each segment at most 850 um
      - 0.54 and 0.53
    * - Tap
      - ``clkbuf_16``

@@ -78,11 +78,14 @@ set hold_margin 0.05
 set west_pins {hit_*}
 set east_pins {rec_*}
 set side_pin_span 300.0
+
+# clk enters channel 3, whose mouth lies nearest the middle of the logic, so that the clock
+# branches leave the root both ways instead of crossing the queue column together (run r37)
 set south_pins {
-    clock_channel 2
+    clock_channel 3
     1 {pwdata[*]}
-    2 {rst_n test_mode scan_en scan_in[*] scan_out[*]}
-    3 {pclk presetn psel penable pwrite paddr[*]}
+    2 {pclk presetn psel penable pwrite paddr[*]}
+    3 {rst_n test_mode scan_en scan_in[*] scan_out[*]}
     4 {prdata[*] pready pslverr}
 }
 set pin_layers {horizontal met3 vertical met2}
