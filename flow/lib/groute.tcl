@@ -29,12 +29,6 @@ global_route -congestion_iterations 10 -congestion_report_file $build_dir/conges
 set report $build_dir/congestion.rpt
 source $block_dir/congestion.tcl
 
-# Give the clock trunk its double width and spacing for the detailed router
-# With the rule set before global routing, the router dropped it net by net to relieve overflow
-# (GRT-0273 on 269 clock nets in 15 minutes, run r37) and routed the design again each time.
-source flow/grade/clock_ndr.tcl
-assign_clock_trunk_rule
-
 # Report timing on the global routes
 read_constraints
 estimate_parasitics -global_routing
@@ -55,6 +49,13 @@ report_tns
 # detailed router then refuses them (DRT-0352).
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
+
+# Give the clock trunk its double width and spacing for the detailed router
+# With the rule set before global routing, or before the antenna repair's own rerouting, the
+# router dropped it net by net to relieve overflow (GRT-0273 on 269 clock nets in 15 minutes in
+# run r37, and on 183 in r39) and routed the design again each time.
+source flow/grade/clock_ndr.tcl
+assign_clock_trunk_rule
 
 global_connect
 write_stage groute
