@@ -34,11 +34,12 @@ foreach inst [$block getInsts] {
 
 # Repair on the routed wires, with the global router following the changes
 # Setup repair only sizes cells up and adds buffers. A removed buffer or swapped pins would change
-# nets whose cells keep their master and place, which the wire check below does not see.
+# nets whose cells keep their master and place, which the wire check below does not see. It takes
+# the worst fifth of the failing endpoints only, so that the reroute stays an ECO.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -sequence "sizeup,buffer"
+repair_timing -setup -sequence "sizeup,buffer" -repair_tns 20 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
