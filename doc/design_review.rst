@@ -406,8 +406,8 @@ the sign-off that the bench let pass, and a rule that no case showed.
        compact in its middle. The floorplan check counts the new way and
        fails the old outline (``make test-floorplan-check``).
      - Crossing report at global placement and global routing (runs r30 to
-       r33 and r36), the floorplan check, and the global and detailed
-       routes of run r36
+       r33 and r39), the floorplan check, and the global and detailed
+       routes of run r39
    * - C-7
      - The directed test of R2-3 does not show its fault. Seed control
        without the pending-mark term of the window hold (``hold_valid`` set
@@ -488,7 +488,7 @@ the sign-off that the bench let pass, and a rule that no case showed.
        insertion is still over its limit (open, see the clock tree
        section of the specification).
      - Clock report at the clock stage (runs r34 and r35) and on the
-       routed block (run r36)
+       routed block (run r39)
    * - N-2
      - A ``clk`` pin in the middle of the die faces a macro, so the port net
        runs at least 230 um in the margin and the outside ``buf_2`` gives
@@ -498,7 +498,7 @@ the sign-off that the bench let pass, and a rule that no case showed.
        queue column and nearest the middle of the logic, and the port buffer
        12 um above it.
      - The floorplan check's ``clock_pin`` item, and the clock report's
-       slew at the port buffer (run r36)
+       slew at the port buffer (run r39)
    * - N-3
      - A useful-skew reserve for the bank read spends skew that the derates
        on the long unshared branches to the macro clock pins already take.
@@ -506,7 +506,7 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - No useful skew. The branches are balanced to one latest arrival, the
        SRAM branches included. If the bank read stays short of its half
        cycle, the byte compares move into PUSH.
-     - Clock report and setup of the bank read at ss (run r36)
+     - Clock report and setup of the bank read at ss (run r39)
    * - N-4
      - The shared ``dout1`` channels overflow at their mouths (about 300
        nets against about 152 at 70% of a 100 um mouth), which a line along
@@ -517,7 +517,7 @@ the sign-off that the bench let pass, and a rule that no case showed.
        pin sides, 150 um. At 100 um, channel 2's south mouth carried 87% of
        its derated tracks at global placement (run r30), and channel 3's 99%
        at global routing (run r31).
-     - Crossing report per mouth (runs r30 to r33 and r36)
+     - Crossing report per mouth (runs r30 to r33 and r39)
    * - N-5
      - PUSH carried two legs of wire when the flags were registered beside
        pins up to 530 um into the channel and the marks went back to a table
@@ -526,4 +526,4 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - The pending-mark tables stay with push compaction in the band, and
        the flow moves each bank's flag and charge registers to its channel's
        band end, 15 um inside the mouth.
-     - Setup at ss on the PUSH group (run r36)
+     - Setup at ss on the PUSH group (run r39)

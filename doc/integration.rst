@@ -2,24 +2,23 @@ Integration guide
 =================
 
 ``ondioline_rge`` is one flat hardened block for the chip's sky130 layout. It
-holds ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 73,000 cells
-of ``sky130_fd_sc_hd`` in an outline of 2469.28 x 1642.88 um (run r18). You
+holds ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 75,000 cells
+of ``sky130_fd_sc_hd`` in an outline of 3348.80 x 2230.40 um (run r39). You
 place it as a macro from its LEF abstract, time it from its Liberty models or
 flat from its netlist and SPEF, and join its supply pins to the chip's grid.
 The ports, registers and resets are defined in "Ports and registers", and the
 floorplan, clock tree and scan chains in the specification.
 
-**The block is not signed off.** Release 1.0 is commit 3767064. Run r18 took
-a clean clone of commit 3e4e62c through the whole flow, the sign-off and the
-hand-off. The RTL and flow of 3e4e62c equal those of 3767064, except that the
-final stage of 3767064 renames nets that share their names with instances.
-The final stage, the GDS, the sign-off, the own checks and ``make handoff``
-were then run again with 3767064 on the same routed database of run r18.
-Every figure on this page comes from run r18, from that final pass or from
-the views it built, as each table says. The sign-off ends with SIGNOFF OPEN,
-and two of the five own checks fail. Every failing check is listed with its
-figure under "Limits the block does not meet". Later commits change the RTL
-of the frontier queue and are not in these views.
+**The block is not signed off.** Release 1.0 is commit 3767064, with an
+outline of 2469.28 x 1642.88 um, and its hand-off views were built in run r18.
+From commit 4da1b8c the core is sized at 46% of the synthesized cells and the
+macros together, which gives the outline above, and run r39 took the block
+through the whole flow and the sign-off again (runs/r39_whole_run.rst).
+``make handoff`` has not been run on the new outline. The outline, the pins,
+the clock entry, the clock tree and the supplies on this page come from run
+r39. The sections on scan, on timing at the ports, on the abstract and on the
+views still give the figures of release 1.0 (run r18), each marked with its
+run, because no view of the new outline has been built.
 
 Clocks
 ------
@@ -48,58 +47,42 @@ puts the APB registers on ``clk`` in test mode.
        between the two domains by handshakes of its own, so you need no
        phase relation between them
 
-The chip sees the block's clock tree at the ``clk`` and ``pclk`` pins. Every
-domain of ``clk`` has the same seven stages from the pin to its sinks: the
-port buffer, the domain's head (its clock gate, or a buffer for the ungated
-core), a spreading buffer, drivers, hubs, taps and leaf buffers. The
-specification describes the tree under "Clock tree". In run r18 it has 100
-taps under 61 hubs. The clock report of run r18 measured it on the extracted
-layout at each corner, with every register, clock gate and macro clock pin
-as a sink (8,048 in all, 20 of them macro pins):
+The chip sees the block's clock tree at the ``clk`` and ``pclk`` pins.
+``clk`` enters at the middle of channel 3's south mouth, and a ``clkbuf_16``
+12 um above the pin drives the trunk up the channel to the root at the band's
+south edge. From there every tap has a branch of its own, with the same depth
+for every register tap and every SRAM clock pin, and delay cells at the root
+balance the short branches against the long ones. The specification
+describes the tree under "Clock tree". The clock report of run r35 measured it
+on the placed database with parasitics estimated from placement, with every
+register, clock gate and macro clock pin as a sink:
 
-.. list-table:: Clock tree of ``clk``, run r18 (scripts/clock_report.tcl)
+.. list-table:: Clock tree of ``clk``, run r35 (scripts/clock_report.tcl, placement estimate)
    :header-rows: 1
 
-   * - Mode and corner
+   * - Corner, func and shift
      - Insertion delay (ns)
      - Skew (ns)
      - Worst slew (ns)
-   * - func, ss
-     - 4.439
-     - 1.365
-     - 1.019
-   * - func, tt
-     - 2.506
-     - 0.830
-     - 0.684
-   * - func, ff
-     - 1.642
-     - 0.540
-     - 0.491
-   * - shift, ss
-     - 4.439
-     - 1.365
-     - 1.019
-   * - shift, tt
-     - 2.506
-     - 0.830
-     - 0.684
-   * - shift, ff
-     - 1.642
-     - 0.540
-     - 0.491
+   * - ss
+     - 4.280
+     - 0.529
+     - 0.334
+   * - tt
+     - 2.460
+     - 0.337
+     - 0.206
+   * - ff
+     - 1.705
+     - 0.260
+     - 0.159
 
 The targets are at most 3.5 ns of insertion delay, 0.6 ns of skew and
-0.35 ns of slew at every pin of the tree. At ss the tree misses all three,
-at tt the skew and the slew, and at ff the slew alone. At ss the earliest
-sinks are registers of the ingest (``u_hit_ingest.open_tick``) at 3.074 ns,
-and the latest are bank 3's SRAM clock pin ``clk1`` and the status registers
-of the APB block at 4.439 ns. The worst slew is at the input of one hub of
-the core domain (``clock_core_hub1``), and 62 of the 11,270 tree pins are
-over 0.35 ns at ss, 12 at tt and 4 at ff. Shift mode gives the same figures,
-because the APB registers behind the clock mux fall inside the range of the
-other sinks. In mission mode ``pclk`` reaches its 279 registers 3.41 to
-4.24 ns after its pin at ss.
+0.35 ns of slew at every pin of the tree. The estimate misses the insertion
+delay at ss, and meets the rest. The routed tree of the new outline has not
+been measured, since run r39 stopped in detailed routing. For release 1.0 (run
+r18) the routed tree measured 4.439 ns of insertion, 1.365 ns of skew and
+1.019 ns of slew at ss.
 
 The Liberty models carry the tree as minimum and maximum clock-tree-path arcs
 on ``clk`` and ``pclk``, so your clock tree tool can balance the chip's
@@ -190,8 +173,12 @@ corner with 8 mW for each SRAM macro, which is an estimate. That is the
 block's share. The drop of the chip's grid up to the block's pins comes on
 top of it, so your budget for the chip's grid must leave the block its 3%.
 
-In run r18 the static drop is 0.36% on ``VPWR`` (6.57 mV, at the macro of
-bank 1) and 0.32% on ``VGND`` (5.68 mV), with ideal supplies at the met5 pin
+The grid of the new outline has the same structure: met1 rails, met4 straps,
+four met5 straps across the 826 um band, a met5 strap over each row of macro
+supply bars, and the met5 and met4 ring whose sides are the supply pins. Its
+drop has not been analysed, since run r39 stopped in detailed routing. For
+release 1.0 (run r18, old outline) the static drop is 0.36% on ``VPWR``
+(6.57 mV, at the macro of bank 1) and 0.32% on ``VGND`` (5.68 mV), with ideal supplies at the met5 pin
 shapes. The block draws 189.8 mW at tt on the workload test, and 124.5 mW of
 it is the estimate for the SRAM macros. Both figures rest on that estimate,
 and the power leaves out glitches, because its activity comes from a run
@@ -202,49 +189,64 @@ supply bars.
 Pins
 ----
 
-The signal pins sit on the outline, met3 on the west and east edges and met2
-on the south edge. The south pins are grouped over the four channels between
-the five macro columns, counted from the west. The north edge has no signal
-pin.
+The outline is 3348.80 x 2230.40 um (runs r36 to r39, from commit 4da1b8c on),
+with the core 30 um in from the west and east edges and 20 um from the north
+and south edges. The signal pins sit on the outline, met3 on the west and east
+edges and met2 on the south edge. The south pins are grouped over the four
+channels between the five macro columns, counted from the west. The north edge
+has no signal pin. The positions below are pin centres in the outline's
+coordinates, from the floorplan of run r39.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 64
+   :widths: 16 10 10 30 34
 
    * - Edge
      - Layer
      - Pins
+     - Position (um)
      - Ports
    * - West
      - met3
      - 25
+     - y 1099.2 to 1131.9
      - ``hit_valid``, ``hit_ready``, ``hit_channel[6:0]``, ``hit_tick[6:0]``,
        ``hit_charge[7:0]``, ``hit_last``
    * - East
      - met3
      - 98
+     - y 1048.9 to 1180.8
      - ``rec_valid``, ``rec_ready``, ``rec_data[95:0]``
-   * - South, channel 1
+   * - South, channel 1 (x 619.9 to 899.8)
      - met2
      - 32
+     - x 624.5 to 894.9
      - ``pwdata[31:0]``
-   * - South, channel 2
-     - met2
-     - 20
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-   * - South, channel 3
+   * - South, channel 2 (x 1316.3 to 1466.5)
      - met2
      - 17
+     - x 1320.9 to 1461.7
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``
-   * - South, channel 4
+   * - South, channel 3 (x 1883.0 to 2033.2)
+     - met2
+     - 20
+     - ``clk`` at x 1958.45, the others x 1887.6 to 1904.2
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+   * - South, channel 4 (x 2449.7 to 2729.6)
      - met2
      - 34
+     - x 2454.3 to 2484.7
      - ``prdata[31:0]``, ``pready``, ``pslverr``
    * - All four
      - met5, met4
      - 2
+     - ring around the core
      - ``VPWR``, ``VGND``
+
+``clk`` stands in the middle of channel 3's mouth, and the block's first
+clock buffer (``clk_port_buffer``, a ``clkbuf_16``) 12 um above it, so your
+driver sees only the pin's stub and that buffer's input.
 
 In the abstract of run r18 a met3 pin is 0.8 um deep and 0.3 um wide, and a
 met2 pin 0.485 um deep and 0.14 um wide. Every output comes from a
@@ -627,7 +629,13 @@ limit. Every other setting tightens the kit's.
 Limits the block does not meet
 ------------------------------
 
-The block is not signed off. The sign-off of run r18 ends with SIGNOFF OPEN.
+The block is not signed off. On the new outline, run r39 stopped in detailed
+routing, with global routing at 2,541 gcells of overflow and setup at -2.47 ns
+on the global routes; signoff/pending lists every open item with its figure
+and cause, and runs/r39_whole_run.rst gives the run. The rest of this section
+is release 1.0's.
+
+The sign-off of run r18 ends with SIGNOFF OPEN.
 Of the sign-off command's checks, 22 pass, among them rtl, structure, equiv,
 crossings, gatesim, parasitics, power and ir, and routing, antenna, drc, lvs,
 slack, clocks and electrical are open. The comparison with the RTL is made

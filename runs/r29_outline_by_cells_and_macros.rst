@@ -1,4 +1,4 @@
-r29 to r35: the outline at 46% of cells and macros, its channels and its clock tree
+r29 to r38: the outline at 46% of cells and macros, its channels and its clock tree
 ====================================================================================
 
 The outline of r18 to r28 counted 46% as the cells over the core less the
@@ -175,9 +175,45 @@ at the east end, takes 4.00 ns, of which the head, the spreading buffer, the
 tap and the leaf take 1.82 ns without covering distance (specification, "Clock
 tree").
 
+r36 to r38: the first whole run, and the root's congestion
+----------------------------------------------------------
+
+Run r36 took a clean clone of 4da1b8c (r32's placement with r35's tree) into
+``make signoff`` and stopped at the first global route::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (297, 105) usage=3214 limit=3000
+
+The gcell lies at the root. All 190 branch drivers and their delay cells
+stood at one point there, and every branch ran along the root's row first.
+Run r37 rebuilt the tree on r36's placed database with the drivers on a grid
+of 20 columns at 8 um around the root and the relays on the straight line to
+each tap, and ran the global route stage:
+
+- With the trunk rule set before the first global route, the router
+  disabled it net by net to relieve overflow (GRT-0273 on 269 clock nets in
+  15 minutes) and rerouted each time. The run was stopped and the rule went
+  back to after global routing.
+- With the rule after global routing, the stage ended with 3,187 gcells over
+  (met3 2,143, met1 762), against 156 for r32's placement without a tree.
+  The overflow lay in one strip of the band about 185 um wide above the
+  queue column, and in three rows over queue 0 (550 gcells "over macro
+  column 3"), with the middle column crossed by 1,820 nets (72% of its
+  derated tracks). From the root at channel 2's mouth, every branch to the
+  eastern two thirds of the logic crossed the queue column there.
+
+Run r38 continued r36's build at b30dd19 (make redid the stages from the
+clock tree on, which gave r37's global route) into detailed routing. Its
+first two passes left 98,450 and 46,369 violations, and it was stopped there
+to give run r39 the machine.
+
+``clk`` therefore moved to channel 3, whose mouth lies about 100 um from the
+registers' mean position, and the APB control pins to channel 2 (commit
+6193fdc, run r39, runs/r39_whole_run.rst).
+
 Not checked
 -----------
 
-Runs r30 to r35 stopped at global routing or before, so none of them gives
+Runs r30 to r37 stopped at global routing or before, and r38 after two passes of detailed routing, so none of them gives
 routed timing, DRC, LVS or antenna figures. r32 and r33 were judged on a
-global route without the clock tree.
+global route without the clock tree. The location of r37's overflow was read
+from its congestion map and its region table, not from a net-by-net count.

@@ -5,17 +5,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Find the macro columns and the band
-set columns {}
-set band_y0 [$core yMin]
-set band_y1 [$core yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend columns [list [$box xMin] [$box xMax]]
-    if {[$box yMin] == [$core yMin]} { set band_y0 [expr {max($band_y0, [$box yMax])}] }
-    if {[$box yMax] == [$core yMax]} { set band_y1 [expr {min($band_y1, [$box yMin])}] }
-}
-set columns [lsort -unique -integer -index 0 $columns]
+source $block_dir/crossings.tcl
+lassign [band_geometry] columns band_y0 band_y1
 
 # Name the region of a point in microns
 proc region_of {x y} {
@@ -77,6 +68,5 @@ if {$counted >= 20000} {
 close $out
 
 # Count the nets across the columns, the band edges and the channel mouths
-source $block_dir/crossings.tcl
 report_crossings $report
 puts "flow: overflow by region and crossings in $report"

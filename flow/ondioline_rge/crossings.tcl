@@ -17,6 +17,23 @@ proc in_ranges {value ranges} {
     return 0
 }
 
+# Find the macro columns and the band's edges, in database units
+proc band_geometry {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set columns {}
+    set band_y0 [$core yMin]
+    set band_y1 [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+        if {[$box yMin] == [$core yMin]} { set band_y0 [expr {max($band_y0, [$box yMax])}] }
+        if {[$box yMax] == [$core yMax]} { set band_y1 [expr {min($band_y1, [$box yMin])}] }
+    }
+    return [list [lsort -unique -integer -index 0 $columns] $band_y0 $band_y1]
+}
+
 # Write the nets and tracks across each line
 # A net whose pins lie on both sides of a line needs a track across it. Across a column only the
 # band and the margins have tracks, and into a row only the channels and the margins. A channel
@@ -30,17 +47,7 @@ proc report_crossings {report} {
     set die [$block getDieArea]
 
     # Find the macro columns, the band and the channels
-    set columns {}
-    set band_y0 [$core yMin]
-    set band_y1 [$core yMax]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lappend columns [list [$box xMin] [$box xMax]]
-        if {[$box yMin] == [$core yMin]} { set band_y0 [expr {max($band_y0, [$box yMax])}] }
-        if {[$box yMax] == [$core yMax]} { set band_y1 [expr {min($band_y1, [$box yMin])}] }
-    }
-    set columns [lsort -unique -integer -index 0 $columns]
+    lassign [band_geometry] columns band_y0 band_y1
     set channels {}
     foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
         lappend channels [list [lindex $west 1] [lindex $east 0]]

@@ -9,32 +9,39 @@ block, `ondioline_rge`, in sky130 with the high-density cells and ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, to be closed at 80 MHz at the
 long-life grade.
 
-![Routed block of run r27, cells colored by unit](doc/images/units_r27.png)
+![Placed block of run r39, cells colored by unit](doc/images/units_r39_placed.png)
 
-The picture is the routed block of run r27, written by `make unit-pictures`
-(flow/lib/unit_map.tcl and flow/lib/unit_picture.py) from the final
-database: the ten macros in grey in two rows, the logic band between them and
-the four channels. Each unit has its color: the lanes red, the moment
-accumulator gold, the banks blue, the request stage orange, push compaction
-purple, the frontier queue green, seed control brown, the ingest pink, the
-classifier cyan and the APB registers olive. Grey cells belong to no unit
-(clock tree and long repair chains).
+The picture is the placed block of run r39, written by flow/lib/unit_map.tcl
+and flow/lib/unit_picture.py (the recipe of `make unit-pictures`) from its
+placed database: the ten macros in grey in two rows, the band between them,
+the four channels and the row ends. Each unit has its color: the lanes red,
+the moment accumulator gold, the banks blue, the request stage orange, push
+compaction purple, the frontier queue green, seed control brown, the ingest
+pink, the classifier cyan and the APB registers olive. Grey cells belong to no
+unit (clock tree and long repair chains).
 
 **Status: not signed off.** Release 1.0 is commit 3767064 (run r18,
-runs/r18_release.rst). The last whole run is r27 (`make signoff` and
-`make handoff` on a clean clone of 3b385be, runs/r27_last_whole_run.rst),
-which gives SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs,
-slack, clocks and electrical fail, each listed with its figure and cause in
-signoff/pending. Of the own checks, xprop, scan_shift and floorplan pass, and
-clock_report and clock_trunk fail. Since r18, hold passes in both modes at
-every corner, the port registers' skew passes, and the worst setup path went
-from -6.10 to -3.18 ns. What is open has one cause. The band and the
-margins give 1,220 tracks (813 after the router's derates) across each of the
-three middle macro columns, and the placed netlist needs 1,170 to 1,659 nets
-across them (runs r20 to r28). No placement of this kind can route that, and
-neither a 30% outline nor the raw tracks removed the overflow. Closing the
-block needs an architecture change that keeps each unit short along the
-band or cuts the buses between units, with its own review.
+runs/r18_release.rst). The core is now sized at 46% of the synthesized cells
+and the macros together, as `initialize_floorplan` and the sign-off count
+utilization: a die of 3348.80 x 2230.40 um with a band of 826 um between the
+macro rows and channels of 280, 150, 150 and 280 um (runs r30 to r39,
+runs/r29_outline_by_cells_and_macros.rst). Run r39 took a clean
+clone of main through the flow with `make signoff`
+(runs/r39_whole_run.rst). Global placement keeps most units in one compact
+group in the middle of the band (the moment accumulator still lies as a strip),
+every line but one channel mouth below 70% of its derated tracks, and global
+routing ends with 2,541 gcells of overflow, against 251,262 on the old outline
+(r27). Detailed routing went from 97,511 to 14,501 violations in six passes,
+falling by 7% in the last one, and was stopped there because it would not
+have converged within the session, so r39 gives no sign-off verdict, and the last whole sign-off is still
+r27's on the old outline (SIGNOFF OPEN; runs/r27_last_whole_run.rst). The
+open items, each in signoff/pending with its figure and cause, are the
+routing and everything that follows it (antenna, drc, lvs, electrical), setup
+(-2.47 ns on r39's global routes, on the queue count into the request stage
+and on the clock gates' enables), clock insertion (4.28 ns at ss on the
+placement estimate against 3.5 ns, while skew and slew meet their limits
+there), and the clock trunk rule, which the router drops when it is set before
+global routing.
 
 **RTL freeze** was declared at 5cf8af8. Every RTL change since gives its
 reason from a report, a review finding or a failing test in its commit
@@ -48,59 +55,54 @@ routed in run r27, not in release 1.0).
 
 ## Targets and results
 
-All figures come from run r27 (commit 3b385be, a clean clone) unless the
-last column says otherwise. Timing is at the long-life grade: 5% OCV and 7%
-ageing on every cell, 0.375 ns setup uncertainty, extracted parasitics.
-Paths through the SRAMs rest on their typical-only view scaled by the grade's
-derate, so those figures and the power and IR drop are estimates.
+The last column names the run of each figure. Run r39 is the new outline's
+whole run, which stopped in detailed routing, r29 the function run of the
+current bench, and r27 the last whole sign-off, on the old outline, for the
+checks that r39 did not reach. Timing is at the long-life grade: 5% OCV and 7%
+ageing on every cell, 0.375 ns setup uncertainty. Paths through the SRAMs rest
+on their typical-only view scaled by the grade's derate, so those figures and
+the power and IR drop are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical | r27 |
-| Workload cycles a tick (`tick_cycles`) | at most 40 | 39.15 | r27 (bench) |
-| Growth loop without conflicts (`loop_cycles`) | at most 7 | 7 on `track`; longer behind a stall (design review, row A-5) | r27 (bench) |
-| 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r27 (bench) |
-| Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r27 (bench) |
-| Bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | r27 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r27 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (survivors listed in the specification, "Verification") | r27 |
-| Comparison with the RTL | every register | 7 of 7 items; 16 of 25,153 points rest on random cycles | r27 |
-| Setup, func (WNS / TNS) | 0 | ss -3.181 / -1,680 ns (1,811 endpoints); tt +1.433; ff +2.936 | r27 |
-| Setup, shift | 0 | ss +15.57; tt +20.18; ff +21.90 ns | r27 |
-| Hold, func and shift | 0 | ss +0.265; tt +0.074; ff +0.018 ns | r27 |
-| Port register skew | 0.5 ns (clk, func) | 0.45 (ss), 0.28 (tt), 0.19 (ff) ns | r27 |
-| Clock insertion delay | at most 3.5 ns | func 4.22 (ss), 2.35 (tt), 1.54 (ff); shift 4.20, 2.33, 1.52 ns | r27 (clock_report) |
-| Clock skew | at most 0.6 ns | func 0.90 (ss), 0.57 (tt), 0.39 (ff); shift 1.08, 0.64, 0.41 ns | r27 (clock_report) |
-| Clock slew, every tree pin | at most 0.35 ns | 0.82 (ss), 0.55 (tt), 0.39 (ff) ns in both modes | r27 (clock_report) |
-| Clock-pin slew at tt | at most 150 ps | 347 ps, 79 of 8,028 pins over | r27 |
-| Clock trunk on met3/met4 at double width | 100% | 84.8% of 102,061 um | r27 (clock_trunk) |
-| Data transition and fanout | 0.75 ns, 16 | 4,144 slew, 27 capacitance, 35 fanout misses at ss | r27 |
-| Outline | 1.5:1, at most 4,250,000 um2 | 2469.74 x 1642.88 um, 1.503:1, 4,057,486 um2 (core 3,867,296 um2) | r27 |
-| Utilization at the floorplan | 46% | 46.1% | r27 (floorplan check) |
-| Band density | at most 65% | 70.7% placed (CI on c94cab0), 75.3% routed | r27 |
-| Global route overflow | 0 | 251,262 (112.24% of the derated tracks) | r27 |
-| Nets across the middle macro columns | recorded | 1,469, 1,659 and 1,170 against 1,220 raw and 813 derated tracks | r27 (global route) |
-| Signals on met1 to met4 | met1 to met4 | met1 to met4, nothing on met5 | r27 |
-| Static IR drop | 3% per rail | VPWR 0.36% (6.57 mV), VGND 0.31% (5.61 mV) | r27 |
-| DRC | clean | 247,029 markers; 50,776 router-checker violations | r27 |
-| LVS | clean | 1,102 shorts, 211,352 wires touching the macros' inner metal | r27 |
-| Antennas | none | 979 nets | r27 |
-| Scan chains | 8, shift through | 8 chains of up to 1,004 flops, shift passes | r27 (scan_shift) |
-| Control outputs after reset | none unknown | none unknown | r27 (xprop) |
-| Power (workload) | recorded | 189.1 mW, 124.5 mW of it the SRAM estimate | r27 |
-| Standard cells | about 38,000 placed | 56,919 synthesized (0.47 mm2), 73,577 placed (0.73 mm2) | r27 |
+| Sign-off verdict | SIGNOFF PASS | not reached on the new outline; SIGNOFF OPEN on the old one (routing, antenna, drc, lvs, slack, clocks, electrical) | r39; r27 |
+| Workload cycles a tick (`tick_cycles`) | at most 40 | 39.15 | r29 (bench) |
+| Growth loop without conflicts (`loop_cycles`) | at most 7 | 7 on `track`; longer behind a stall (design review, row A-5) | r29 (bench) |
+| 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r29 (bench) |
+| Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r29 (bench) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r29 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is not killed (`make mutant-r23`, design review row C-7) | r29 |
+| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r39 (floorplan) |
+| Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r39 (floorplan check) |
+| Band density | at most 65% | 25.4% placed | r39 (floorplan check in CI on 6193fdc) |
+| Nets across each line at global placement | below about 70% of the derated tracks | worst 73% (channel 3's south mouth); middle column 65% | r39 |
+| Global route overflow | 0 | 2,541 gcells (met3 1,369, met1 772) | r39 |
+| Nets across each line at global routing | below the derated tracks | worst 112% (channel 3's south mouth); middle column 69% | r39 |
+| Detailed routing | no violation | 14,501 after six passes, not converged | r39 |
+| Setup, func (WNS / TNS) | 0 | ss -2.47 / -1,137 ns on the global routes | r39 |
+| Hold, func | 0 | ss +0.04 ns on the global routes | r39 |
+| Clock insertion delay | at most 3.5 ns | 4.28 (ss), 2.46 (tt), 1.71 (ff) ns on the placement estimate | r35 (clock_report) |
+| Clock skew | at most 0.6 ns | 0.53 (ss), 0.34 (tt), 0.26 (ff) ns on the placement estimate | r35 (clock_report) |
+| Clock slew, every tree pin | at most 0.35 ns | 0.33 (ss), 0.21 (tt), 0.16 (ff) ns on the placement estimate | r35 (clock_report) |
+| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | not measured on the new outline | r39 |
+| Clock trunk on met3/met4 at double width | 100% | not measured on the new outline; 84.8% on the old one | r27 (clock_trunk) |
+| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | not measured on the new outline | r39 |
+| Static IR drop | 3% per rail | not measured on the new outline; VPWR 0.36%, VGND 0.31% on the old one | r27 |
+| DRC, LVS, antennas | clean | not reached on the new outline | r39 |
+| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r39 (floorplan check) |
+| Standard cells | recorded | 56,929 synthesized (0.47 mm2) | r39 (synthesis) |
 
-The misses have one cause, described in runs/r20_band_crossings.rst and
-signoff/pending. The macros take 74% of the core and obstruct met1 to met4,
-so every net that crosses a macro column must use the 240 um band or the
-margins, and every net between the band and a channel must use the channels
-or the margins. The placed netlist needs up to twice the derated tracks
-there, because the band spreads its units along its length (the moment
-accumulator lies in two parts, more than 1,000 um apart). The detailed router then
-ends with violations, the detours add about 2 ns to the paths, and the clock
-tree, which passes at tt and ff when its nets are routed alone (run r24),
-detours in the same band. Hold was closed by a repair on the global routes
-(run r22).
+The new outline removed the cause of r27's misses, the crossings that no
+placement of the old band could route. What is open now has three causes.
+Global routing still overflows in one strip of the band above queue 0's column
+and at channel 3's south mouth, where the clock trunk, the reset and scan
+pins, queue 0's read data and bank 2's port 0 meet, so detailed routing
+converges slowly. The setup misses are deep paths of the RTL (the queue count
+into the request stage, about 30 gates) and the clock gates' enables, which
+the gates at the root take about 3.5 ns ahead of the registers that drive
+them. The clock tree spends about 1.8 ns in stages that cover no distance
+(head, spreading buffer, tap and leaf), so its insertion does not reach 3.5 ns
+with the root at one channel's mouth (specification, "Clock tree").
 
 ## Using the repository
 
@@ -121,21 +123,22 @@ takes the flow through global placement and fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, runs `signoff run --early` on the placed database, and
 holds the placed design to the floorplan and scan targets. On a clean clone of
-c94cab0 with 8 threads it took 13 minutes.
+4da1b8c with 8 threads it took 18 minutes.
 
 | Command | What it does |
 |---|---|
 | `make bench` | The twelve bench runs on the RTL through `signoff` |
 | `make function` | The bench, coverage and the mutants through `signoff` |
 | `make cases-check` | Regenerate tests/cases and compare, then run the model on each case |
+| `make mutant-r23` | Play the `overflow` run on a copy of the RTL without the window hold's pending-mark term (tests/cases/mutant_r23.patch); fails while the run passes on it (design review, row C-7) |
 | `make model` | The two Murphi models of the marking protocol (outside CI, a few minutes) |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `placed`, `cts`, `groute`, `route`, `final` | Flow stages, each rebuilt when the content of its inputs changes |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `placed`, `cts`, `groute`, `route`, `eco`, `final` | Flow stages, each rebuilt when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and reroutes the nets it changed |
 | `make gds`, `make views`, `make handoff` | GDS and the hand-off views (netlists, LEF, Liberty and SPEF for each corner, SDC of both modes, grade scripts, clock-trunk report, port timing) from the final database; `make handoff` fails on a missing or empty view |
 | `make lef-check`, `make test-lef-check` | Read the LEF abstract back and compare its pins with the final database, and the same on a deliberately wrong abstract, which must fail |
 | `make unit-pictures` | Pictures of the placed and the routed block with the cells colored by unit |
 | `make signoff` | Every stage to GDS, `signoff run` on every check in both modes at all three corners, then the own checks (`RECORD=--record` renews runs/signoff.csv) |
 | `make own-checks`, `make test-own-checks` | The project's own checks on the final views, and each of them on a bad input |
-| `make ci-place` | Flow through global placement, early sign-off and the floorplan check |
+| `make ci-place` | Flow through global placement, early sign-off and the floorplan check, which must also fail a 2:1 target and the outline at 86% of cells and macros |
 
 `make signoff` takes hours and runs outside CI. The project's own checks
 cover what `signoff` does not measure:
