@@ -406,8 +406,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
        compact in its middle. The floorplan check counts the new way and
        fails the old outline (``make test-floorplan-check``).
      - Crossing report at global placement and global routing (runs r30 to
-       r33 and r39), the floorplan check, and the global and detailed
-       routes of run r39
+       r33 and r39), the floorplan check, and run r39's global route (2,541
+       gcells over, against 251,262). Open: r39's detailed routing left
+       14,501 violations after six passes
    * - C-7
      - The directed test of R2-3 does not show its fault. Seed control
        without the pending-mark term of the window hold (``hold_valid`` set
@@ -487,8 +488,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
        to 0.22 ns. The specification budgets insertion stage by stage. The
        insertion is still over its limit (open, see the clock tree
        section of the specification).
-     - Clock report at the clock stage (runs r34 and r35) and on the
-       routed block (run r39)
+     - Clock report on the placement estimate (runs r34 and r35: 4.28 ns
+       at ss). The routed tree has not been measured, since run r39 stopped
+       in detailed routing
    * - N-2
      - A ``clk`` pin in the middle of the die faces a macro, so the port net
        runs at least 230 um in the margin and the outside ``buf_2`` gives
@@ -497,8 +499,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - ``clk`` stands in the middle of channel 3's south mouth, beside the
        queue column and nearest the middle of the logic, and the port buffer
        12 um above it.
-     - The floorplan check's ``clock_pin`` item, and the clock report's
-       slew at the port buffer (run r39)
+     - The floorplan check's ``clock_pin`` item (CI on 6193fdc, which is run
+       r39's floorplan). The port buffer's slew has not been measured on a
+       routed tree
    * - N-3
      - A useful-skew reserve for the bank read spends skew that the derates
        on the long unshared branches to the macro clock pins already take.
@@ -506,7 +509,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - No useful skew. The branches are balanced to one latest arrival, the
        SRAM branches included. If the bank read stays short of its half
        cycle, the byte compares move into PUSH.
-     - Clock report and setup of the bank read at ss (run r39)
+     - Clock report's skew on the placement estimate (run r35: 0.53 ns at
+       ss). Setup of the bank read at ss has not been measured on a routed
+       block of the new outline
    * - N-4
      - The shared ``dout1`` channels overflow at their mouths (about 300
        nets against about 152 at 70% of a 100 um mouth), which a line along
@@ -514,7 +519,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - High
      - The crossing report counts each channel mouth on its own. Channels 1
        and 4 are 280 um wide and channels 2 and 3, each with two port-0 or
-       pin sides, 150 um. At 100 um, channel 2's south mouth carried 87% of
+       pin sides, 150 um. Channel 3's south mouth still carried 112% at
+       global routing in run r39, with the clock trunk and the reset and
+       scan pins in it (open). At 100 um, channel 2's south mouth carried 87% of
        its derated tracks at global placement (run r30), and channel 3's 99%
        at global routing (run r31).
      - Crossing report per mouth (runs r30 to r33 and r39)
@@ -526,4 +533,5 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - The pending-mark tables stay with push compaction in the band, and
        the flow moves each bank's flag and charge registers to its channel's
        band end, 15 um inside the mouth.
-     - Setup at ss on the PUSH group (run r39)
+     - Setup at ss on the PUSH group, not yet measured on a routed block of
+       the new outline (run r39 stopped in detailed routing)
