@@ -125,10 +125,17 @@ push compaction and the frontier queue's logic, 2,258 cells that the unit map
 gives to no unit, and 1,354 repair buffers. Both queue macros have their
 port-0 side on channel 2, the south one at the band's south edge and the north
 one at its north edge, so the queue's write data and addresses from push
-compaction run up and down the band there, across the east-west traffic of
-the middle column (1,758 nets, 69% of its derated tracks). A floorplan that
-turns queue 1 so that its port 0 faces channel 3 (run r40) splits that
-traffic in two.
+compaction could run up and down the band there, across the east-west traffic
+of the middle column (1,758 nets, 69% of its derated tracks).
+
+Run r40 tested that reading. It took ce1da84's flow with queue 1 turned so
+that its port 0 faces channel 3 (and its ``dout1`` channel 2), from a clean
+tree to global routing. Channel 3's south mouth rose to 81% at global
+placement, the global route ended with 2,696 gcells over (r39: 2,541), and the
+strip stayed where it was, with the overflow counted over queue 0's column at
+699 gcells. The turn was not kept, and the strip's cause is still not found.
+The congestion maps of both runs also show rows of overflowing gcells across
+queue 0 itself, although only 7 route guides of r39 lie inside its outline.
 
 Not checked
 -----------

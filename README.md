@@ -94,9 +94,10 @@ the power and IR drop are estimates.
 
 The new outline removed the cause of r27's misses, the crossings that no
 placement of the old band could route. What is open now has three causes.
-Global routing still overflows in one strip of the band above queue 0's column
-and at channel 3's south mouth, where the clock trunk, the reset and scan
-pins, queue 0's read data and bank 2's port 0 meet, so detailed routing
+Global routing still overflows in one strip of the band above queue 0's column,
+whose cause is not found yet (run r40 ruled out the queue macros' port-0
+sides), and at channel 3's south mouth, where the clock trunk, the reset and
+scan pins, queue 0's read data and bank 2's port 0 meet, so detailed routing
 converges slowly. The setup misses are deep paths of the RTL (the queue count
 into the request stage, about 30 gates) and the clock gates' enables, which
 the gates at the root take about 3.5 ns ahead of the registers that drive
