@@ -133,9 +133,19 @@ that its port 0 faces channel 3 (and its ``dout1`` channel 2), from a clean
 tree to global routing. Channel 3's south mouth rose to 81% at global
 placement, the global route ended with 2,696 gcells over (r39: 2,541), and the
 strip stayed where it was, with the overflow counted over queue 0's column at
-699 gcells. The turn was not kept, and the strip's cause is still not found.
+699 gcells. The turn was not kept.
+
 The congestion maps of both runs also show rows of overflowing gcells across
-queue 0 itself, although only 7 route guides of r39 lie inside its outline.
+queue 0 itself. The router's congestion report of r39 gives 614 gcells there
+with no capacity and one net each, and ten nets take 59 gcells each, the
+whole width of the macro. Each joins a repair buffer in channel 2 (x about
+1400 to 1450 um) to one in channel 3 (x about 1885 to 2005 um) at the same
+height, 250 to 350 um below the band, for example ``net41760`` from
+``place41760`` at (1397, 384) to ``place41759`` and an ``and2_4`` at (2005,
+384) and (1996, 386). Global placement had put logic deep inside channels 2
+and 3, which hold no bank read logic, and the repair buffers of its nets
+stand on the straight line across the macro. A floorplan with soft
+blockages over the whole of channels 2 and 3 is run r41.
 
 Not checked
 -----------

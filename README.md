@@ -26,15 +26,15 @@ and the macros together, as `initialize_floorplan` and the sign-off count
 utilization: a die of 3348.80 x 2230.40 um with a band of 826 um between the
 macro rows and channels of 280, 150, 150 and 280 um (runs r30 to r39,
 runs/r29_outline_by_cells_and_macros.rst). Run r39 took a clean
-clone of main through the flow with `make signoff`
-(runs/r39_whole_run.rst). Global placement keeps most units in one compact
+clone of 6193fdc through `make signoff`, continued at ce1da84 and 68edbc9
+from global routing (runs/r39_whole_run.rst). Global placement keeps most units in one compact
 group in the middle of the band (the moment accumulator still lies as a strip),
 every line but one channel mouth below 70% of its derated tracks, and global
 routing ends with 2,541 gcells of overflow, against 251,262 on the old outline
 (r27). Detailed routing went from 97,511 to 14,501 violations in six passes,
 falling by 7% in the last one, and was stopped there because it would not
-have converged within the session, so r39 gives no sign-off verdict, and the last whole sign-off is still
-r27's on the old outline (SIGNOFF OPEN; runs/r27_last_whole_run.rst). The
+have converged within the session, so r39 gives no sign-off verdict, and the
+last whole sign-off is still r27's on the old outline (SIGNOFF OPEN; runs/r27_last_whole_run.rst). The
 open items, each in signoff/pending with its figure and cause, are the
 routing and everything that follows it (antenna, drc, lvs, electrical), setup
 (-2.47 ns on r39's global routes, on the queue count into the request stage
