@@ -519,9 +519,10 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - High
      - The crossing report counts each channel mouth on its own. Channels 1
        and 4 are 280 um wide and channels 2 and 3, each with two port-0 or
-       pin sides, 150 um. Channel 3's south mouth still carried 112% at
-       global routing in run r39, with the clock trunk and the reset and
-       scan pins in it (open). At 100 um, channel 2's south mouth carried 87% of
+       pin sides, 150 um. Channel 3's south mouth still carried more than
+       its derated tracks at global routing in run r39 (112% by the report's
+       first count, 123% by the corrected one), with the clock trunk and the
+       reset and scan pins in it (open). At 100 um, channel 2's south mouth carried 87% of
        its derated tracks at global placement (run r30), and channel 3's 99%
        at global routing (run r31).
      - Crossing report per mouth (runs r30 to r33 and r39)

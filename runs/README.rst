@@ -386,6 +386,15 @@ took a clean clone of the commit named.
      - 2,696
      - not run
      - 0.47
+   * - r41
+     - ce1da84's flow with soft blockages over channels 2 and 3, clean tree
+     - global route
+     - -2.53
+     - -7,852
+     - +0.02
+     - 1,829
+     - not run
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -398,7 +407,7 @@ and r11's, r12's, r18's and r27's that of sign-off on the extracted layout. Thei
 is the global router's total over all layers, and their DRC count the
 detailed router's violations after its second pass.
 
-The slack of r20, r22, r23, r26, r31, r37 to r40 is that of the global routes, with
+The slack of r20, r22, r23, r26, r31 and r37 to r41 is that of the global routes, with
 their parasitics, r28's that of global placement, r21's, r32's and r33's that
 of detailed placement, and r30's, r34's and r35's that of the clock stage
 after its repairs. The overflow of r32 and r33 is that of a global route of
@@ -422,7 +431,7 @@ Records of the runs that decided something:
 - r20_band_crossings.rst: the nets across the macro columns against their tracks, gain buffering, hold on the global routes, the raw tracks, the clock routed alone, 30% utilization and the accumulator in one region (r20 to r26, r28)
 - r27_last_whole_run.rst: the whole run of main with hold repaired on the global routes, against the release run r18
 - r29_outline_by_cells_and_macros.rst: the bench against the control mutants, the outline at 46% of cells and macros, its channel widths, routability-driven placement, the clock tree of one branch a tap and the first whole run, stopped at global routing (r29 to r38)
-- r39_whole_run.rst: the whole run of the new outline, stopped in detailed routing, and queue 1 turned (r39, r40)
+- r39_whole_run.rst: the whole run of the new outline, stopped in detailed routing, queue 1 turned and channels 2 and 3 blocked (r39 to r41)
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the

@@ -68,7 +68,10 @@ each channel mouth on its own:
      - 209 and 201 (31%, 30%)
      - 162 and 146 (24%, 22%)
 
-The percentages are of the derated tracks across each line. Channel 2's south
+The percentages are of the derated tracks across each line. The mouth counts
+of r30 to r33 come from the report's first version, which placed the macros'
+own pins outside the channels that they face (runs/r39_whole_run.rst gives
+the correction). Channel 2's south
 mouth carried 87%: it meets the port-0 sides of bank 1 and queue 0, the clock,
 reset and scan pins and the clock trunk. The placed picture showed every unit
 as one compact group in the middle and east of the band, the classifier at the

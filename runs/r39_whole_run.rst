@@ -49,6 +49,15 @@ derated tracks, and that one reads 73%:
      - 207 (31%)
      - 440 (66%)
 
+The mouth counts in this table come from the report's first version, which
+took a macro pin on a channel's side for a point outside the channel, just
+inside the macro. A net from such a pin to the band was then missed, and one
+from such a pin to a cell in the channel was counted. From run r41 the report
+counts a pin within 2 um of a channel as in it. Counted that way, r39's
+placed database gives 228, 181, 268 and 223 nets across the four south mouths
+(34%, 50%, 75% and 33%), and its global route database, after the antenna
+diodes, 392, 193, 440 and 388 (59%, 54%, 123% and 58%).
+
 Channel 3's south mouth is the one line over its derated tracks. It carries
 the clock trunk and the clock, reset and scan pins since 6193fdc, queue 0's
 read data and bank 2's port 0, and at global routing also the clock branches
@@ -144,8 +153,39 @@ height, 250 to 350 um below the band, for example ``net41760`` from
 ``place41760`` at (1397, 384) to ``place41759`` and an ``and2_4`` at (2005,
 384) and (1996, 386). Global placement had put logic deep inside channels 2
 and 3, which hold no bank read logic, and the repair buffers of its nets
-stand on the straight line across the macro. A floorplan with soft
-blockages over the whole of channels 2 and 3 is run r41.
+stand on the straight line across the macro. Run r41 put soft blockages over the whole of channels 2 and 3, from a clean
+tree of ce1da84's flow with the crossing report's correction, to global
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r39
+     - r41
+   * - Channel 3's south mouth at global placement (corrected count)
+     - 268 (75%)
+     - 89 (25%)
+   * - Worst line at global placement (corrected count)
+     - 75%
+     - 63% (the middle column)
+   * - Global route overflow (gcells)
+     - 2,541
+     - 1,829
+   * - Counted over queue 0's column
+     - 626
+     - 39
+   * - In the band
+     - 655
+     - 611
+   * - Setup on the global routes, WNS / TNS (ns)
+     - -2.47 / -1,137
+     - -2.53 / -7,852
+
+The rows across queue 0 are gone and the channel mouth is clear, but the
+strip in the band stays, and the setup TNS rose almost sevenfold on the same
+worst paths. The cause of that rise was not traced, so the blockages were not
+kept, and runs/README.rst lists r41 as an attempt.
 
 Not checked
 -----------

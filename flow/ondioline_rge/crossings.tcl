@@ -67,6 +67,9 @@ proc report_crossings {report} {
     }
 
     # Count the nets across each line from their pin positions
+    # A macro pin on a side that faces a channel lies just inside the macro's outline, so pins
+    # within edge of a channel count as in it.
+    set edge [expr {round(2.0 * $dbu)}]
     set crossings [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -93,7 +96,7 @@ proc report_crossings {report} {
                 set inside 0
                 foreach point $points {
                     lassign $point x y
-                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y < $y1} { incr inside }
+                    if {$x >= $x0 - $edge && $x <= $x1 + $edge && $y >= $y0 && $y < $y1} { incr inside }
                 }
                 set crossed [expr {$inside > 0 && $inside < [llength $points]}]
             } else {

@@ -75,9 +75,9 @@ the power and IR drop are estimates.
 | Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r39 (floorplan) |
 | Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r39 (floorplan check) |
 | Band density | at most 65% | 25.4% placed | r39 (floorplan check in CI on 6193fdc) |
-| Nets across each line at global placement | below about 70% of the derated tracks | worst 73% (channel 3's south mouth); middle column 65% | r39 |
+| Nets across each line at global placement | below about 70% of the derated tracks | worst 75% (channel 3's south mouth); middle column 65% | r39 |
 | Global route overflow | 0 | 2,541 gcells (met3 1,369, met1 772) | r39 |
-| Nets across each line at global routing | below the derated tracks | worst 112% (channel 3's south mouth); middle column 69% | r39 |
+| Nets across each line at global routing | below the derated tracks | worst 123% (channel 3's south mouth, on the global route database); middle column 69% | r39 |
 | Detailed routing | no violation | 14,501 after six passes, not converged | r39 |
 | Setup, func (WNS / TNS) | 0 | ss -2.47 / -1,137 ns on the global routes | r39 |
 | Hold, func | 0 | ss +0.04 ns on the global routes | r39 |
@@ -96,7 +96,9 @@ The new outline removed the cause of r27's misses, the crossings that no
 placement of the old band could route. What is open now has three causes.
 Global routing still overflows in one strip of the band above queue 0's column,
 whose cause is not found yet (run r40 ruled out the queue macros' port-0
-sides), and at channel 3's south mouth, where the clock trunk, the reset and
+sides), in rows across queue 0, where repair buffers join logic placed deep in
+channels 2 and 3 (blocking those channels removed them in run r41 but raised
+setup TNS sevenfold), and at channel 3's south mouth, where the clock trunk, the reset and
 scan pins, queue 0's read data and bank 2's port 0 meet, so detailed routing
 converges slowly. The setup misses are deep paths of the RTL (the queue count
 into the request stage, about 30 gates) and the clock gates' enables, which
