@@ -592,7 +592,8 @@ wire to the lanes in PUSH.
 The floorplan is judged at global placement by the nets that cross each
 line: the middle of each macro column, each band edge, and each channel mouth
 on its own. A net crosses a mouth when some of its pins lie in that channel
-and others outside it. Every line must stay below about 70% of the derated
+and others outside it, a macro pin within 2 um of the channel counting as in
+it. Every line must stay below about 70% of the derated
 tracks across it (met1 0.45, met2 0.35, met3 and met4 0.10), and global
 routing must then end without overflow. The flow writes the count at both
 stages.
