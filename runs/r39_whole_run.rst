@@ -4,18 +4,21 @@ r39: the whole run of the outline at 46% of cells and macros
 Run r39 took a clean clone of 6193fdc into ``make signoff`` at the flow's 8
 threads, with the detailed router at 14. Its global route stage was stopped
 in the antenna repair, where the router dropped the clock trunk rule net by
-net (GRT-0273 on 183 clock nets) and rerouted single-threaded each time. The clone was brought to ce1da84, which sets the
-rule after the antenna repair, and ``make signoff RECORD=--record
-SIGNOFF_JOBS=14`` went on from the global route stage. make redid only the
-stages whose inputs had changed, so every database of the run follows from
-ce1da84's committed files.
+net (GRT-0273 on 183 clock nets) and rerouted single-threaded each time.
+The clone was brought to ce1da84, which sets the rule after the antenna
+repair, and ``make signoff RECORD=--record SIGNOFF_JOBS=14`` went on from the
+global route stage. make redid only the stages whose inputs had changed, so
+every database of the run follows from ce1da84's committed files. During
+detailed routing the clone was brought to 68edbc9, which changes only the ECO
+stage, and the run never reached that stage.
 
 Floorplan and placement
 -----------------------
 
 The floorplan check passes every item on the placed database. At global
 placement every line but channel 3's south mouth stays below 70% of its
-derated tracks, and that one reads 73%:
+derated tracks, and that one reads 73% (75% by the corrected count given
+below the table):
 
 .. list-table:: Nets across each line, against the derated tracks
    :header-rows: 1
