@@ -578,7 +578,11 @@ the ingest at its west end beside the ``hit_*`` pins, and the classifier and
 the record stage at its east end beside the ``rec_*`` pins. The ``hit_*`` and
 ``rec_*`` pins lie within 300 um of the band's mid-height. Each channel mouth
 carries a soft placement blockage 40 um deep, which keeps global placement out
-and still lets repair buffers in.
+and still lets repair buffers in. Channels 2 and 3 hold no bank read logic, so
+they are blocked whole, except a strip 60 um deep along the south edge for the
+buffers of their pins. When the placer was free to fill them, it put logic
+deep in both, and repair buffers then joined the two across queue 0, where
+global routing has almost no horizontal tracks (run r39).
 
 The read data of a bank arrives after the falling edge and leaves half a cycle
 for the compare, while the timing-driven placer pulls the compare toward its
@@ -714,6 +718,11 @@ placement:
 #. The tree builder builds only the leaf trees under the register taps.
    Where its root buffer under a tap drives a level of buffers, the script
    removes it, since the tap already stands where the builder puts its root.
+#. The gates' test enables (``SCE``) leave the ``scan_en`` tree that repair
+   builds for the scan flip-flops, and a ``buf_8`` 24 um above the
+   ``scan_en`` pin drives them over a net of their own. The gates sample
+   their enables about 3 ns ahead of the registers, and at the end of that
+   tree the ingest gate's enable missed setup by 1.23 ns (run r39).
 #. Up to six rounds add or remove delay cells at the root, as above.
 #. Hold repair in the clock stage runs again with ``test_mode`` free, so that
    ``clk`` reaches the APB registers through the mux and the chain paths into

@@ -257,6 +257,7 @@ verdict band_density [expr {$band_density <= $band_density_limit}] \
     [format "%.3f (%.0f of %.0f um2), limit %.2f" $band_density $band_cells $band_area $band_density_limit]
 
 # Soft blockages at both mouths of every channel in each row
+# A channel blocked whole may leave a strip along the south edge for the buffers of its pins.
 set mouths 0
 set wanted 0
 foreach channel $channels {
@@ -266,7 +267,8 @@ foreach channel $channels {
         foreach blockage [$block getBlockages] {
             set box [$blockage getBBox]
             if {[$blockage isSoft] && [$box xMin] >= $x0 && [$box xMax] <= $x1 \
-                && ([$box yMin] == $y || [$box yMax] == $y)} {
+                && ([$box yMin] == $y || [$box yMax] == $y
+                    || ($y == [$core yMin] && [$box yMin] > $y && [$box yMin] - $y <= $pin_buffer_depth * $dbu))} {
                 incr mouths
                 break
             }

@@ -181,6 +181,31 @@ foreach head [concat $gates [list $mux]] {
 }
 if {[[$mux findITerm A1] getNet] ne $core_head_net} { error "clock: the mux's test input is not on clk" }
 
+# Feed the gates' test enables from the scan_en pin over a buffer of their own
+# The gates at the root sample their enables about 3 ns ahead of the registers, so the enables
+# cannot wait for the tree that repair builds to the scan flops (-1.23 ns in run r39). A buffer
+# that the tree no longer loads is taken out with its net.
+set scan_pin [lindex [[$block findBTerm scan_en] getBPins] 0]
+lassign [centre [$scan_pin getBBox]] scan_x scan_y
+set gate_enable [odb::dbNet_create $block scan_en_gates]
+add_buffer scan_en_gates_buffer sky130_fd_sc_hd__buf_8 $scan_x [expr {$scan_y + 24 * $dbu}] \
+    [[$block findBTerm scan_en] getNet] $gate_enable
+foreach gate $gates {
+    set pin [$gate findITerm SCE]
+    set net [$pin getNet]
+    $pin disconnect
+    $pin connect $gate_enable
+    while {$net ne "NULL" && [llength [lsearch -all -inline -not [lmap load [$net getITerms] {$load isInputSignal}] 0]] == 0} {
+        set driver ""
+        foreach load [$net getITerms] { if {[$load isOutputSignal]} { set driver [$load getInst] } }
+        if {$driver eq "" || ![string match *__buf_* [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 # Group the sinks of every domain into taps
 # Regions with few sinks join their nearest neighbour and large ones are split, so that the leaf
 # trees under the taps are alike.

@@ -204,18 +204,24 @@ foreach {row names} $macro_rows {
     }
 }
 
-# Keep cells off the channel mouths
+# Keep cells off the channel mouths, and out of the channels that hold no bank read logic
 # The placer fills the channels with logic, and their mouths then overflow in global routing.
-# Soft blockages keep global placement out, and still let repair buffers in.
+# Soft blockages keep global placement out, and still let repair buffers in. Logic placed deep in
+# channels 2 and 3 was joined across queue 0 by repair buffers (run r39), so those channels are
+# blocked whole, except a strip along the south edge for the buffers of the pins there.
 set band_y0 [expr {$core_y0 + $macro_height}]
 set band_y1 $north_y
 for {set column 0} {$column < 4} {incr column} {
     set x0 [expr {[lindex $column_x $column] + $macro_width + $macro_halo}]
     set x1 [expr {[lindex $column_x [expr {$column + 1}]] - $macro_halo}]
-    foreach {y0 y1} [list $core_y0 [expr {$core_y0 + $mouth_depth}] \
+    set spans [list $core_y0 [expr {$core_y0 + $mouth_depth}] \
         [expr {$band_y0 - $mouth_depth}] $band_y0 \
         $band_y1 [expr {$band_y1 + $mouth_depth}] \
-        [expr {$core_y1 - $mouth_depth}] $core_y1] {
+        [expr {$core_y1 - $mouth_depth}] $core_y1]
+    if {$column + 1 in $blocked_channels} {
+        set spans [list [expr {$core_y0 + $pin_buffer_depth}] $band_y0 $band_y1 $core_y1]
+    }
+    foreach {y0 y1} $spans {
         set blockage [odb::dbBlockage_create $block \
             [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
             [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]

@@ -60,6 +60,8 @@ set macro_patterns {
 }
 set macro_halo 2.0
 set mouth_depth 40.0
+set blocked_channels {2 3}
+set pin_buffer_depth 60.0
 
 # Routing layers, and their global-route derates
 set signal_layers met1-met4
