@@ -600,7 +600,12 @@ and others outside it, a macro pin within 2 um of the channel counting as in
 it. Every line must stay below about 70% of the derated
 tracks across it (met1 0.45, met2 0.35, met3 and met4 0.10), and global
 routing must then end without overflow. The flow writes the count at both
-stages.
+stages. Tracks under a supply shape that crosses the line, with the layer's
+spacing on each side, are not counted: the met1 rails take about a quarter
+of the met1 tracks in every row, and the met4 straps part of met4 in the
+channels. The global router, which also loses tracks to the grid's vias,
+gives the band 15 horizontal tracks in each 6.9 um gcell, about 1,800 over
+its height.
 
 Power grid
 ~~~~~~~~~~

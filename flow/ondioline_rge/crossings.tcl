@@ -10,6 +10,31 @@ proc track_count {layer_name horizontal low high skip} {
     return $count
 }
 
+# List the spans, across one layer's tracks, that the supply shapes crossing a position block
+# The met1 rails take about a third of the met1 tracks in every row, and the global router leaves
+# them out of its capacity too.
+proc supply_ranges {layer_name horizontal position} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set ranges {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                if {$horizontal} {
+                    if {[$box xMin] > $position || [$box xMax] < $position} continue
+                    lappend ranges [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+                } else {
+                    if {[$box yMin] > $position || [$box yMax] < $position} continue
+                    lappend ranges [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    return $ranges
+}
+
 proc in_ranges {value ranges} {
     foreach range $ranges {
         if {$value >= [lindex $range 0] && $value <= [lindex $range 1]} { return 1 }
@@ -127,7 +152,8 @@ proc report_crossings {report} {
                 set span [list [$die xMin] [$die xMax] $columns]
             }
             mouth {
-                lassign $line kind row index x0 x1
+                lassign $line kind row index x0 x1 y0 y1
+                set band_edge [expr {$row eq "south" ? $y1 : $y0}]
                 set name [format "%s mouth of channel %d (%.0f um)" $row $index [expr {($x1 - $x0) / double($dbu)}]]
                 set along VERTICAL
                 set span [list $x0 $x1 {}]
@@ -137,7 +163,11 @@ proc report_crossings {report} {
         set derated 0.0
         foreach {layer adjustment} $layer_adjustments {
             if {[[[ord::get_db_tech] findLayer $layer] getDirection] ne $along} continue
-            set count [track_count $layer [expr {$along eq "HORIZONTAL"}] {*}$span]
+            set horizontal [expr {$along eq "HORIZONTAL"}]
+            lassign $span low high skip
+            set across [expr {[lindex $line 0] eq "mouth" ? $band_edge : [lindex $line 1]}]
+            set skip [concat $skip [supply_ranges $layer $horizontal $across]]
+            set count [track_count $layer $horizontal $low $high $skip]
             incr raw $count
             set derated [expr {$derated + $count * (1.0 - $adjustment)}]
         }
