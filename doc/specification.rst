@@ -639,7 +639,9 @@ are built to 0.22 ns.
 above the pin drives the trunk up the channel to the root at the band's south
 edge. The heads of the domains stand at the root: the three clock gates, a
 ``clkbuf_16`` for the core, and the APB clock mux, whose test input takes the
-core head's output. From the root every tap has a branch of its own:
+core head's output. Each domain's taps are grouped into hubs of at most 16
+taps near each other. A driver at the root feeds each hub over relays, and
+the hub feeds one driver for each of its taps:
 
 .. list-table:: Stages from the pin, with late delays at ss on the placement estimate of run r35, along the latest branch without delay cells
    :header-rows: 1
@@ -655,27 +657,30 @@ core head's output. From the root every tap has a branch of its own:
      - 0.57 with the pin
    * - Head
      - clock gate (``sdlclkp_4``) or ``clkbuf_16``
-     - root, up to 8 spreading buffers
+     - root, up to 8 hub drivers
      - 0.51
-   * - Spreading buffer
+   * - Hub driver
      - ``clkbuf_16``
-     - root, up to 16 drivers
+     - a grid of 20 columns at 8 um around the root, the run to its hub
      - 0.47
+   * - Hub
+     - ``clkbuf_16``
+     - in the band at the centre of its taps, up to 16 drivers
+     - 0.5
    * - Delay cells
      - ``clkbuf_4``, ``clkdlybuf4s18_2``, ``_s25_2`` or ``_s50_2``
      - root, only on early branches
      - 0 to 1.3
    * - Driver
      - ``clkbuf_16``
-     - a grid of 20 columns at 8 um around the root, first third of the
-       branch
+     - a grid of 20 columns at 8 um around its hub, the run to its tap
      - 0.54
    * - Relays
      - ``clkbuf_16``
-     - evenly along the branch, on the straight line to the tap within the
-       band and then along the channel, two on a register branch and three
-       on an SRAM branch, each segment at most 850 um
-     - 0.54 and 0.53
+     - evenly along a run from the root to a hub or from a hub to a tap, on
+       the straight line within the band and then along the channel, as many
+       as keep each segment within 850 um
+     - 0.54
    * - Tap
      - ``clkbuf_16``
      - centre of up to 100 sinks within 200 um, or the SRAM clock pins
@@ -689,14 +694,16 @@ core head's output. From the root every tap has a branch of its own:
 A ``clkbuf_16`` keeps its edge near 0.3 ns at ss over about 850 um of clock
 wire. The farthest taps lie about 2.2 mm from the root (the classifier at the
 east end) and the farthest SRAM clock pins, the ``clk1`` pins at the far ends
-of the channels, about 2.7 mm, so every register branch has two relays and
-every SRAM branch three, and both kinds then have the same depth. Along the
-latest branch, a classifier tap at the band's east end, the sink is clocked
-4.00 ns after the pin edge: 1.55 ns to the spreading buffer's output, 1.61 ns
-in the driver and two relays, and 0.84 ns in the tap and the leaf. The 3.5 ns
-limit is not met. The head, the spreading buffer, the tap and the leaf take
-1.82 ns without covering any distance, and the port buffer, the driver and
-the relays carry about 2.9 mm of wire in the other 2.18 ns.
+of the channels, about 2.7 mm. The first version of the tree gave every tap
+a branch of its own from the root, each with a driver there and the same
+number of relays. About 110 of those branches crossed the band's middle
+column toward the west, on met3 and met4 where the band is shortest of
+horizontal tracks, and global routing overflowed there (2,097 gcells in run
+r42). With hubs, 20 runs leave the root, and on the same placement the
+overflow fell to 250 gcells (run r46). Before balancing, the latest branch
+is clocked 4.11 ns after the pin edge (run r46, placement estimate), about as
+late as with a branch for each tap, so the 3.5 ns limit is still not met. The
+head, the hub driver, the tap and the leaf cover almost no distance.
 
 Branches to taps near the root run ahead of the far ones, by up to 1.5 ns.
 The clock script times every branch's latest sink at ss on the placement

@@ -11,7 +11,7 @@ set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set tap_least_sinks 16
 set tap_most_sinks 100
 set tap_span 200
-set spread_fanout 16
+set hub_fanout 16
 set macro_group 100
 set relay_reach 850
 set driver_columns 20
@@ -155,7 +155,7 @@ set root_y [expr {$band_y0 + 30 * $dbu}]
 # Drive the trunk from a buffer at the clk pin to the root
 # The gates and the ungated head load its far end together, so that every domain starts at the
 # same depth. The mux's test input takes the ungated head's output, where the other domains have
-# their spreading buffers, so that the APB registers are clocked with the core in test mode.
+# their hub drivers, so that the APB registers are clocked with the core in test mode.
 set trunk [add_net clk_trunk]
 set core_head_net [add_net clock_core_head]
 foreach pin [$clk_net getITerms] {
@@ -330,90 +330,117 @@ foreach {domain head_net} $domains {
     dict set domain_groups $domain $groups
 }
 
-# Count the relays that every branch needs
-# A branch runs from its driver at the root to its tap along the band, then across it. Every
-# register branch gets the same number of relays, and every SRAM branch one more, since its tap
-# drives the clock pins itself where a register tap drives a level of leaf buffers. All branches
-# then have the same depth.
-proc branch_length {x y} {
-    global root_x root_y dbu
-    return [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+# Count the relays that a run of clock wire needs
+# A run from the root, or from a hub, runs along the band and then across it or along a channel.
+proc run_length {x0 y0 x1 y1} {
+    global dbu
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
 }
-set register_relays 0
-set macro_relays 0
-dict for {domain taps} $domain_taps {
-    foreach tap $taps {
-        lassign $tap region x y
-        set needed [expr {int(ceil([branch_length $x $y] / $relay_reach)) - 1}]
-        if {[string match macro* $region]} {
-            set macro_relays [expr {max($macro_relays, $needed)}]
-        } else {
-            set register_relays [expr {max($register_relays, $needed)}]
-        }
-    }
-}
-set register_relays [expr {max($register_relays, $macro_relays - 1)}]
-set macro_relays [expr {$register_relays + 1}]
-puts "clock: $register_relays relays on each register branch, $macro_relays on each SRAM branch"
 
-# Build each domain: head, spreading buffers, one driver a tap, relays and taps
+proc relays_for {x0 y0 x1 y1} {
+    global relay_reach
+    return [expr {max(0, int(ceil([run_length $x0 $y0 $x1 $y1] / $relay_reach)) - 1)}]
+}
+
+# Group a domain's taps into hubs of at most hub_fanout taps
+# Each group is cut in halves across its longer side until it fits, so that a hub serves the taps
+# around it and only one net for each hub leaves the root.
+proc hub_groups {taps} {
+    global hub_fanout
+    set done {}
+    set pending [list $taps]
+    while {[llength $pending]} {
+        set pending [lassign $pending group]
+        if {[llength $group] <= $hub_fanout} {
+            lappend done $group
+            continue
+        }
+        set xs [lmap tap $group {lindex $tap 1}]
+        set ys [lmap tap $group {lindex $tap 2}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set group [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $group]
+        set half [expr {[llength $group] / 2}]
+        lappend pending [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+    }
+    return $done
+}
+
+# Build each domain: head, hubs, one driver a tap, relays and taps
+# A hub stands in the band at the centre of its taps and is fed from a driver at the root over
+# relays, so that a few nets leave the root for each domain instead of one for each tap (about
+# 110 of those crossed the band's middle column toward the west in run r39). The drivers stand on
+# a grid of driver_pitch around the root or their hub, so that the branches leave it through
+# different gcells. The mux drives its tap drivers itself at the root, where the other domains
+# have their hub drivers.
 set tap_nets {}
 set core_taps {}
 set branches {}
 set mux_branches {}
-set drivers 0
+set root_drivers 0
 dict for {domain taps} $domain_taps {
     set head_net [dict get $domains $domain]
     set groups [dict get $domain_groups $domain]
-
-    # Load the head with spreading buffers, each driving up to spread_fanout drivers
-    # The mux drives its drivers itself, since it stands where the other domains have these buffers.
-    set spreads {}
     if {$domain eq $mux_domain} {
-        set spreads [list $head_net]
+        set hubs [list [list $head_net $root_x $root_y $taps]]
     } else {
-        set count [expr {int(ceil([llength $taps] / double($spread_fanout)))}]
-        for {set index 0} {$index < $count} {incr index} {
-            set spread [add_net clock_${domain}_spread$index]
-            add_buffer clock_${domain}_spread$index $head_buffer [expr {$root_x - (5 + 4 * $index) * $dbu}] $root_y $head_net $spread
-            lappend spreads $spread
+        set hubs {}
+        set index 0
+        foreach group [hub_groups $taps] {
+            set sum_x [tcl::mathop::+ {*}[lmap tap $group {lindex $tap 1}]]
+            set sum_y [tcl::mathop::+ {*}[lmap tap $group {lindex $tap 2}]]
+            set hub_x [expr {$sum_x / [llength $group]}]
+            set hub_y [expr {max($band_y0 + 30 * $dbu, min($band_y1 - 30 * $dbu, $sum_y / [llength $group]))}]
+            set driver_x [expr {$root_x + (($root_drivers % $driver_columns) - $driver_columns / 2) * $driver_pitch * $dbu}]
+            set driver_y [expr {$root_y + ($root_drivers / $driver_columns) * $driver_pitch * $dbu}]
+            incr root_drivers
+            set feed [add_net clock_${domain}_hubfeed$index]
+            add_buffer clock_${domain}_hubdriver$index $head_buffer $driver_x $driver_y $head_net $feed
+            set relays [relays_for $driver_x $driver_y $hub_x $hub_y]
+            lassign [add_relays clock_${domain}_hubfeed$index $feed $driver_x $driver_y $hub_x $hub_y $relays] feed cells
+            set hub_net [add_net clock_${domain}_hub$index]
+            add_buffer clock_${domain}_hub$index $head_buffer $hub_x $hub_y $feed $hub_net
+            puts [format "clock: %s hub %d, %d taps at %.0f %.0f um, %.0f um from the root over %d relays" $domain $index \
+                [llength $group] [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}] [run_length $driver_x $driver_y $hub_x $hub_y] $relays]
+            lappend hubs [list $hub_net $hub_x $hub_y $group]
+            incr index
         }
     }
 
-    # Drive each tap from the root over its relays
-    # The drivers stand on a grid of driver_pitch around the root, so that the branches leave it
-    # through different gcells.
     set index 0
-    foreach tap [lsort -real -index 1 $taps] {
-        lassign $tap region x y
-        set spread [lindex $spreads [expr {$index % [llength $spreads]}]]
-        set feed [add_net clock_${domain}_feed$index]
-        set driver_x [expr {$root_x + (($drivers % $driver_columns) - $driver_columns / 2) * $driver_pitch * $dbu}]
-        set driver_y [expr {$root_y + ($drivers / $driver_columns) * $driver_pitch * $dbu}]
-        set driver [add_buffer clock_${domain}_driver$index $head_buffer $driver_x $driver_y $spread $feed]
-        incr drivers
-        set relays [expr {[string match macro* $region] ? $macro_relays : $register_relays}]
-        lassign [add_relays clock_${domain}_feed$index $feed $driver_x $driver_y $x $y $relays] feed cells
-        if {$domain eq $mux_domain} {
-            lappend mux_branches [list $driver {*}$cells]
-        } else {
-            lappend branches [list $driver {*}$cells]
+    foreach hub $hubs {
+        lassign $hub hub_net hub_x hub_y group
+        set position 0
+        foreach tap [lsort -real -index 1 $group] {
+            lassign $tap region x y
+            set feed [add_net clock_${domain}_feed$index]
+            set driver_x [expr {$hub_x + (($position % $driver_columns) - $driver_columns / 2) * $driver_pitch * $dbu}]
+            set driver_y [expr {$hub_y + ($position / $driver_columns) * $driver_pitch * $dbu}]
+            set driver [add_buffer clock_${domain}_driver$index $head_buffer $driver_x $driver_y $hub_net $feed]
+            incr position
+            set relays [relays_for $driver_x $driver_y $x $y]
+            lassign [add_relays clock_${domain}_feed$index $feed $driver_x $driver_y $x $y $relays] feed cells
+            if {$domain eq $mux_domain} {
+                lappend mux_branches [list $driver {*}$cells]
+            } else {
+                lappend branches [list $driver {*}$cells]
+            }
+            set tap_net [add_net clock_${domain}_$region]
+            add_buffer clock_${domain}_tap_$region $tap_buffer $x $y $feed $tap_net
+            set members [dict get $groups $region]
+            foreach member $members {
+                set pin [lindex $member 0]
+                $pin disconnect
+                $pin connect $tap_net
+            }
+            lappend tap_nets [$tap_net getName]
+            if {$domain eq "core"} { lappend core_taps $tap_net }
+            puts [format "clock: %s tap %s, %d sinks at %.0f %.0f um, %.0f um from its hub over %d relays" $domain $region \
+                [llength $members] [expr {$x / $dbu}] [expr {$y / $dbu}] [run_length $driver_x $driver_y $x $y] $relays]
+            incr index
         }
-        set tap_net [add_net clock_${domain}_$region]
-        add_buffer clock_${domain}_tap_$region $tap_buffer $x $y $feed $tap_net
-        set members [dict get $groups $region]
-        foreach member $members {
-            set pin [lindex $member 0]
-            $pin disconnect
-            $pin connect $tap_net
-        }
-        lappend tap_nets [$tap_net getName]
-        if {$domain eq "core"} { lappend core_taps $tap_net }
-        puts [format "clock: %s tap %s, %d sinks at %.0f %.0f um, %.0f um from the root over %d relays" $domain $region \
-            [llength $members] [expr {$x / $dbu}] [expr {$y / $dbu}] [branch_length $x $y] $relays]
-        incr index
     }
-    puts [format "clock: domain %s, %d taps under %d spreading buffers" $domain [llength $taps] [llength $spreads]]
+    puts [format "clock: domain %s, %d taps under %d hubs" $domain [llength $taps] [llength $hubs]]
 }
 
 # Feed the mux's functional input from the pclk pin over two buffers
