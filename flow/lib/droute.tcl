@@ -12,8 +12,9 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Route with the kit's rules
+# Route with the kit's rules, and write the markers every fourth pass
+# A run stopped before convergence then still shows where its violations lie.
 set_thread_count $droute_threads
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter $droute_iterations -verbose 1
 
 write_stage route
