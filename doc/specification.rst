@@ -696,10 +696,10 @@ wire. The farthest taps lie about 2.2 mm from the root (the classifier at the
 east end) and the farthest SRAM clock pins, the ``clk1`` pins at the far ends
 of the channels, about 2.7 mm. The first version of the tree gave every tap
 a branch of its own from the root, each with a driver there and the same
-number of relays. About 110 of those branches crossed the band's middle
-column toward the west, on met3 and met4 where the band is shortest of
+number of relays. The 97 branches to taps west of the band's middle column
+crossed it, on met3 and met4 where the band is shortest of
 horizontal tracks, and global routing overflowed there (2,097 gcells in run
-r42). With hubs, 20 runs leave the root, and on the same placement the
+r42). With hubs, 23 runs leave the root, and on the same placement the
 overflow fell to 250 gcells (run r46). Before balancing, the latest branch
 is clocked 4.11 ns after the pin edge (run r46, placement estimate), about as
 late as with a branch for each tap, so the 3.5 ns limit is still not met. The

@@ -368,8 +368,8 @@ proc hub_groups {taps} {
 
 # Build each domain: head, hubs, one driver a tap, relays and taps
 # A hub stands in the band at the centre of its taps and is fed from a driver at the root over
-# relays, so that a few nets leave the root for each domain instead of one for each tap (about
-# 110 of those crossed the band's middle column toward the west in run r39). The drivers stand on
+# relays, so that a few nets leave the root for each domain instead of one for each tap (97 of
+# those crossed the band's middle column in run r42). The drivers stand on
 # a grid of driver_pitch around the root or their hub, so that the branches leave it through
 # different gcells. The mux drives its tap drivers itself at the root, where the other domains
 # have their hub drivers.
