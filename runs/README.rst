@@ -395,6 +395,51 @@ took a clean clone of the commit named.
      - 1,829
      - not run
      - 0.47
+   * - r42
+     - f41e5cb's flow with channels 2 and 3 blocked above a 60 um strip, 6 threads
+     - global route
+     - -2.14
+     - -1,209
+     - -0.01
+     - 2,097
+     - not run
+     - 0.47
+   * - r43
+     - r42's flow with unit regions, three ways
+     - global placement, stopped by the placer
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.47
+   * - r44
+     - r39's placed database, the gates' test enable from its own buffer, 4 threads
+     - clock tree
+     - -1.60
+     - -202
+     - +0.02
+     - not run
+     - not run
+     - 0.47
+   * - r45
+     - 7e3f5e7 (clean clone), ``make signoff``
+     - detailed routing, two passes, stopped
+     - -2.04
+     - -1,152
+     - +0.03
+     - 2,153
+     - 44,232
+     - 0.47
+   * - r46
+     - r42's placed database, the clock tree with hubs (c95421f's clock script), 6 threads
+     - global route
+     - -2.04
+     - -1,154
+     - +0.03
+     - 250
+     - not run
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -407,9 +452,9 @@ and r11's, r12's, r18's and r27's that of sign-off on the extracted layout. Thei
 is the global router's total over all layers, and their DRC count the
 detailed router's violations after its second pass.
 
-The slack of r20, r22, r23, r26, r31 and r37 to r41 is that of the global routes, with
+The slack of r20, r22, r23, r26, r31, r37 to r42, r45 and r46 is that of the global routes, with
 their parasitics, r28's that of global placement, r21's, r32's and r33's that
-of detailed placement, and r30's, r34's and r35's that of the clock stage
+of detailed placement, and r30's, r34's, r35's and r44's that of the clock stage
 after its repairs. The overflow of r32 and r33 is that of a global route of
 the placed database, before the clock tree. r24 and r25 routed only the
 clock nets, so their DRC column counts the detailed router's violations on
@@ -432,6 +477,7 @@ Records of the runs that decided something:
 - r27_last_whole_run.rst: the whole run of main with hold repaired on the global routes, against the release run r18
 - r29_outline_by_cells_and_macros.rst: the bench against the control mutants, the outline at 46% of cells and macros, its channel widths, routability-driven placement, the clock tree of one branch a tap and the first whole run, stopped at global routing (r29 to r38)
 - r39_whole_run.rst: the whole run of the new outline, stopped in detailed routing, queue 1 turned and channels 2 and 3 blocked (r39 to r41)
+- r42_blocked_channels_and_hubs.rst: channels 2 and 3 blocked above a strip for the pins' buffers, the crossing report's track count, unit regions, the gates' test enable and the clock tree with hubs (r42 to r46)
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the
