@@ -14,7 +14,7 @@ STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
 .PHONY: unit-pictures all grade synth floorplan scan pdn place placed cts groute route eco final signoff ci-place check-floorplan test-floorplan-check \
-        bench function cases-check mutant-r23 model ci FORCE
+        bench function cases-check mutant-r23 prove-r23 bmc-r23 test-bmc-r23 model ci FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -296,6 +296,63 @@ mutant-r23:
 	    tail -5 $(MUTANT_DIR)/run.log; echo "mutant-r23: the run ended with status $$status and no verdict"; exit 1; \
 	fi
 
+# The window hold of seed control checked formally (design review, row C-7), on the core with the
+# ingest, APB registers, classifier and moment accumulator cut and every SRAM read left free.
+# prove-r23 is the k-induction. bmc-r23 is the bounded check from reset, and it also shows that
+# the bound reaches a closing region and a waiting mark. test-bmc-r23 runs the bounded check on
+# a copy of the RTL with tests/cases/r23_ingest_first.patch, which must fail.
+FORMAL_DIR := build/formal
+R23_TOOLS := sby yosys yosys-smtbmc yosys-abc yices-smt2
+R23_BAD_PATCH := tests/cases/r23_ingest_first.patch
+R23_BAD_DIR := $(FORMAL_DIR)/r23_bad
+
+# Run one task of formal/r23/r23.sby from the given copy of the repository and print its verdict
+R23_RUN = for tool in $(R23_TOOLS); do \
+	    command -v $$tool >/dev/null || { echo "$@: $$tool is missing"; exit 1; }; \
+	done; \
+	mkdir -p $(FORMAL_DIR); \
+	echo "$@: running the $(2) task, log in $(FORMAL_DIR)/$(3).log"; \
+	(cd $(1)/formal/r23 && timeout 900 sby -f -d $(abspath $(FORMAL_DIR))/$(3) r23.sby $(2)) \
+	    > $(FORMAL_DIR)/$(3).log 2>&1; \
+	python3 formal/r23/verdict.py $(FORMAL_DIR)/$(3) $(2) | tee $(FORMAL_DIR)/$(3).verdict
+
+# Pass only when the task failed on the assertion of formal/r23/r23_top.sv whose line holds the text
+R23_FAILED_ON = line=$$(grep -n '$(3)' formal/r23/r23_top.sv | cut -d: -f1); \
+	test -n "$$line" && grep -q "^r23: $(1) FAIL .*assertion at r23_top.sv:$$line[.]" $(FORMAL_DIR)/$(2).verdict
+
+prove-r23:
+	@$(call R23_RUN,.,prove,r23_prove)
+	@grep -q "^r23: prove PASS" $(FORMAL_DIR)/r23_prove.verdict \
+	    || { echo "prove-r23: the window hold is not proven"; exit 1; }
+
+bmc-r23:
+	@$(call R23_RUN,.,bmc,r23_bmc)
+	@grep -q "^r23: bmc PASS" $(FORMAL_DIR)/r23_bmc.verdict \
+	    || { echo "bmc-r23: the bounded check of the window hold did not pass"; exit 1; }
+	@$(call R23_RUN,.,reach_close,r23_reach_close)
+	@$(call R23_FAILED_ON,reach_close,r23_reach_close,!u_seed_control.close_now) \
+	    || { echo "bmc-r23: no region closes within the bound"; exit 1; }
+	@$(call R23_RUN,.,reach_mark,r23_reach_mark)
+	@$(call R23_FAILED_ON,reach_mark,r23_reach_mark,&& !u_seed_control.tables_empty) \
+	    || { echo "bmc-r23: no mark waits in a table within the bound"; exit 1; }
+	@echo "bmc-r23: no violation within the bound, which reaches a closing region and a waiting mark"
+
+test-bmc-r23:
+	@test -f $(R23_BAD_PATCH) || { echo "test-bmc-r23: missing $(R23_BAD_PATCH)"; exit 1; }
+	rm -rf $(R23_BAD_DIR) && mkdir -p $(R23_BAD_DIR)/formal
+	cp -r rtl $(R23_BAD_DIR)/rtl && cp -r formal/r23 $(R23_BAD_DIR)/formal/r23
+	@echo "test-bmc-r23: applying $(R23_BAD_PATCH)"
+	patch -d $(R23_BAD_DIR) -p1 < $(R23_BAD_PATCH) > $(R23_BAD_DIR)/patch.log \
+	    || { cat $(R23_BAD_DIR)/patch.log; echo "test-bmc-r23: the patch does not apply"; exit 1; }
+	@$(call R23_RUN,$(R23_BAD_DIR),bmc,r23_bad_bmc)
+	@if $(call R23_FAILED_ON,bmc,r23_bad_bmc,tables_empty || u_seed_control.start_now); then \
+	    echo "test-bmc-r23: the bounded check failed the window hold on the patched copy, as it should"; \
+	elif grep -q "^r23: bmc PASS" $(FORMAL_DIR)/r23_bad_bmc.verdict; then \
+	    echo "test-bmc-r23: the bounded check passed the patched copy"; exit 1; \
+	else \
+	    echo "test-bmc-r23: the bounded check did not fail on the window hold"; exit 1; \
+	fi
+
 # Protocol models, outside CI
 model:
 	model/murphi/run.sh
@@ -304,8 +361,10 @@ model:
 ci:
 	$(MAKE) cases-check
 	$(MAKE) function
+	$(MAKE) bmc-r23
+	$(MAKE) test-bmc-r23
 	$(MAKE) ci-place
-	@echo "ci: 3 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 # The project's own checks and the hand-off views
 include scripts/checks.mk

@@ -431,13 +431,31 @@ the sign-off that the bench let pass, and a rule that no case showed.
        tests/cases/mutant_r23.patch, and ``make mutant-r23`` applies it to
        a copy of the RTL and fails while the ``overflow`` run passes on it.
        Sign-off's ``[[fault]]`` entries could carry the same patch once a
-       case kills it
+       case kills it. The formal check of formal/r23 (specification,
+       "Verification") does not decide it either. It finds no violation
+       within 27 cycles of reset on the core with the ingest, APB
+       registers, classifier and moment accumulator cut and every SRAM read
+       free, but its k-induction stays undecided. The argument above also
+       has a gap: with one entry in a table, checks on its word leave room
+       and hold the mark for as long as they keep coming. In the design at
+       most four seeds share a word of one tick, but with the seed list
+       free the proof needs the invariant that no bank holds two marks in
+       the cycle after a region's last grant, which was not found
      - ``make mutant-r23``, which fails (the run passes on the mutant), and
        the same target given a patch without any window hold, which the
-       run catches. Probes outside the repository: no closed region with a
-       mark pending in the twelve runs or in 350 random cases, and the
-       mutant's records and ``STALLS`` equal to the RTL's in 200 random
-       band cases
+       run catches. ``make bmc-r23`` (bounded, passes) and
+       ``make test-bmc-r23`` (the same check fails on
+       tests/cases/r23_ingest_first.patch). ``make prove-r23`` fails, the
+       induction being undecided. Probes outside the repository: no closed
+       region with a mark pending in the twelve runs or in 350 random
+       cases, and the mutant's records and ``STALLS`` equal to the RTL's in
+       200 random band cases. A later probe, which fires on
+       tests/cases/r23_ingest_first.patch, found no closed region with a
+       mark pending in 3,100 random cases of dense seed-level clusters. In
+       the ``workload``, ``stress``, ``track``, ``thresholds``, ``edges``,
+       ``lanes``, ``overflow`` and ``config`` cases it found no bank with
+       more than one mark in the cycle after a region's last grant, nor
+       while a region's request buffer, READ and PUSH were empty
    * - C-8
      - Three mutants of the sign-off's control draw survived run r27: a false bank conflict of
        lane 2 against lane 0 (``growth_request.sv`` line 168, slots 2 and 4

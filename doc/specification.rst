@@ -1097,3 +1097,68 @@ kit's models, and plays the ``overflow`` run, which must fail. The run passes
 on it, so the target fails: no case reaches a region that closes with a mark
 still in a table, and none was found (design review, row C-7). This is an open
 weakness of the bench.
+
+The mutant's ``hold_valid`` differs from the design's only after an edge at
+which a table holds a mark while neither ``start_now`` nor ``region_active`` is
+high, so the two are equivalent when no such state can be reached.
+formal/r23 asserts this on the unchanged RTL and checks it with SymbiYosys. The
+checked part is the core without the ingest, the APB registers, the classifier
+and the moment accumulator. Their outputs are left free, as is the read data of
+every SRAM, so the check covers every value that they could give. The lanes run
+on the ungated clock, and a second assertion checks that no lane register
+would change while the lane clock is off. Two assumptions are taken from
+"Ports and registers": ``test_mode`` and ``scan_en`` are low in mission mode,
+and ``rst_n`` is applied after power-up for at least four ``clk`` cycles, so
+the check starts with ``rst_n`` low for four clock edges. Later resets are left
+free. A state is checked only after a core reset.
+
+.. list-table:: Window hold checks
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Method
+     - Result
+   * - ``make bmc-r23``
+     - Bounded check from reset, ``abc bmc3``, 27 cycles
+     - No violation, in 39 s. Counted from the start of reset, the bound
+       reaches a closing region at cycle 19 and a mark waiting in a table
+       during a region at cycle 16
+   * - ``make test-bmc-r23``
+     - The same check on a copy of the RTL with
+       tests/cases/r23_ingest_first.patch, in which the ingest's write goes
+       ahead of a waiting mark
+     - Fails on the window hold at cycle 20, as it must, in 25 s
+   * - ``make prove-r23``
+     - k-induction, ``smtbmc`` with yices, depth 6 cycles
+     - Undecided, in 58 s: the induction step fails on the window hold, so
+       the target fails
+
+The induction is not closed, and the mutant is neither killed nor proven
+equivalent. Auxiliary invariants are asserted with the property: bounds of the
+request buffer, the push FIFO and each table with what is in flight, the
+frontier's count of free entries, an empty pipeline between regions, and the
+new seed held in the buffer while its mark enters the table. With them the
+induction step fails on the window hold itself, from a state in which several
+tables hold two or three marks while only a last PUSH is in flight, and seed
+checks hold one of the marks until the region closes. The same check with a
+depth of 10 cycles (1008 s, outside the target) fails in the same way: one
+table holds two marks in the cycle after the region's last grant, one of them
+is written, and seed checks hold the other until the region closes. In the
+probes of design review row C-7 no table held more than one mark once a
+region's request buffer, READ and PUSH were empty, but no invariant was found
+that excludes these states.
+
+By reasoning from the RTL, a proof on this part of the design must show in
+effect that no bank holds two marks in the cycle after a region's last grant.
+A mark left in a table is held by seed checks on its word as long as the table
+has room, and with the seed list read from a free SRAM nothing bounds how many
+checks in a row read that word. In the design at most four seeds share a word
+of one tick, and the moment accumulator, which is cut here, keeps the region
+open for several cycles after its last record, but that is not proven. Note
+also that a mark held in this way lies in a tick at or after the region's
+seed, never in the slot that the hold protects, although a mark of that slot
+can wait behind it in the same bank.
+
+``make bmc-r23`` and ``make test-bmc-r23`` run in CI. ``make prove-r23`` does
+not, because it fails while the induction is undecided.

@@ -71,7 +71,7 @@ the power and IR drop are estimates.
 | 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r29 (bench) |
 | Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r29 (bench) |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r29 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is not killed (`make mutant-r23`, design review row C-7) | r29 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset and the k-induction is undecided (`make bmc-r23`, `make prove-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23` |
 | Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r39 (floorplan) |
 | Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r39 (floorplan check) |
 | Band density | at most 65% | 25.4% placed | r39 (floorplan check in CI on 6193fdc) |
@@ -125,7 +125,9 @@ runs `signoff run signoff/ondioline_rge.toml --only lock,design,bench,coverage,m
 takes the flow through global placement and fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, runs `signoff run --early` on the placed database, and
-holds the placed design to the floorplan and scan targets. On a clean clone of
+holds the placed design to the floorplan and scan targets. It also runs the
+bounded formal check of the window hold and the same check on a bad input,
+which must fail (about two minutes together). On a clean clone of
 4da1b8c with 8 threads it took 18 minutes.
 
 | Command | What it does |
@@ -134,6 +136,8 @@ holds the placed design to the floorplan and scan targets. On a clean clone of
 | `make function` | The bench, coverage and the mutants through `signoff` |
 | `make cases-check` | Regenerate tests/cases and compare, then run the model on each case |
 | `make mutant-r23` | Play the `overflow` run on a copy of the RTL without the window hold's pending-mark term (tests/cases/mutant_r23.patch); fails while the run passes on it (design review, row C-7) |
+| `make bmc-r23`, `make test-bmc-r23` | Bounded formal check of the window hold for 27 cycles from reset (formal/r23), and the same check on a copy of the RTL with tests/cases/r23_ingest_first.patch, which must fail |
+| `make prove-r23` | k-induction of the window hold; fails while the induction is undecided (outside CI, about a minute) |
 | `make model` | The two Murphi models of the marking protocol (outside CI, a few minutes) |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `placed`, `cts`, `groute`, `route`, `eco`, `final` | Flow stages, each rebuilt when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and reroutes the nets it changed |
 | `make gds`, `make views`, `make handoff` | GDS and the hand-off views (netlists, LEF, Liberty and SPEF for each corner, SDC of both modes, grade scripts, clock-trunk report, port timing) from the final database; `make handoff` fails on a missing or empty view |
