@@ -79,9 +79,10 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 
 # Route the changed nets, then fill and join the supplies again
 # The markers that outlast the main route lie at the SRAM pins, which the ECO leaves alone (run
-# r47), so 16 passes bound a reroute that would otherwise pass over them up to the full limit.
+# r47), and the main route's last passes no longer reduced them, so four passes bound a reroute
+# that would otherwise pass over them up to the full limit.
 set_thread_count $droute_threads
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 4 -verbose 1
 set_thread_count $threads
 filler_placement $filler_cells
 global_connect
