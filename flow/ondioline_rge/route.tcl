@@ -9,8 +9,9 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Fillers, largest first, and the router's iteration limit and threads
 # The router stops as soon as no violation is left, so the limit only ends a run that does not
-# converge.
+# converge. In run r47 passes 9 to 21 held between 897 and 965 violations, all at the SRAM pins,
+# so passes beyond 16 only repeat them.
 set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set droute_iterations 64
+set droute_iterations 16
 set droute_threads 14
