@@ -144,10 +144,15 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/route.odb
 
 final: $(BUILD_DIR)/final.odb
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/lib/final.tcl -- '$(TOOLS)' $(THREADS)
+# ECO=0 builds the final database from the routed one, without the ECO stage
+ECO ?= 1
+FINAL_FROM := $(if $(filter 0,$(ECO)),route,eco)
+export FINAL_FROM
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).stamp FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/lib/final.tcl -- '$(TOOLS)' $(THREADS) $(FINAL_FROM)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp $(BUILD_DIR)/$(FINAL_FROM).odb
 	$(OPENROAD) -log $(BUILD_DIR)/final.log flow/lib/final.tcl > $(basename $@).out \
 	    || { tail -20 $(basename $@).out; exit 1; }
 	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$(BUILD_DIR)/final.png \

@@ -1,7 +1,7 @@
 # Final database stage
 
 source flow/lib/common.tcl
-read_stage eco
+read_stage $::env(FINAL_FROM)
 read_constraints
 global_connect
 
