@@ -14,7 +14,7 @@ STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
 .PHONY: unit-pictures all grade synth floorplan scan pdn place placed cts groute route eco final signoff ci-place check-floorplan test-floorplan-check \
-        bench function cases-check mutant-r23 prove-r23 bmc-r23 test-bmc-r23 model ci FORCE
+        bench function cases-check mutant-r23 prove-r23 prove-r23-invariants test-prove-r23-invariants bmc-r23 test-bmc-r23 sim-r23 model ci FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -305,11 +305,15 @@ mutant-r23:
 # ingest, APB registers, classifier and moment accumulator cut and every SRAM read left free.
 # prove-r23 is the k-induction. bmc-r23 is the bounded check from reset, and it also shows that
 # the bound reaches a closing region and a waiting mark. test-bmc-r23 runs the bounded check on
-# a copy of the RTL with tests/cases/r23_ingest_first.patch, which must fail.
+# a copy of the RTL with tests/cases/r23_ingest_first.patch, which must fail. prove-r23-invariants
+# proves the auxiliary invariants without the window hold by PDR, and test-prove-r23-invariants
+# runs that proof on a copy with tests/cases/r23_close_early.patch, which must fail.
 FORMAL_DIR := build/formal
 R23_TOOLS := sby yosys yosys-smtbmc yosys-abc yices-smt2
 R23_BAD_PATCH := tests/cases/r23_ingest_first.patch
 R23_BAD_DIR := $(FORMAL_DIR)/r23_bad
+R23_EARLY_PATCH := tests/cases/r23_close_early.patch
+R23_EARLY_DIR := $(FORMAL_DIR)/r23_early
 
 # Run one task of formal/r23/r23.sby from the given copy of the repository and print its verdict
 R23_RUN = for tool in $(R23_TOOLS); do \
@@ -329,6 +333,27 @@ prove-r23:
 	@$(call R23_RUN,.,prove,r23_prove)
 	@grep -q "^r23: prove PASS" $(FORMAL_DIR)/r23_prove.verdict \
 	    || { echo "prove-r23: the window hold is not proven"; exit 1; }
+
+prove-r23-invariants:
+	@$(call R23_RUN,.,invariants,r23_invariants)
+	@grep -q "^r23: invariants PASS" $(FORMAL_DIR)/r23_invariants.verdict \
+	    || { echo "prove-r23-invariants: the auxiliary invariants are not proven"; exit 1; }
+
+test-prove-r23-invariants:
+	@test -f $(R23_EARLY_PATCH) || { echo "test-prove-r23-invariants: missing $(R23_EARLY_PATCH)"; exit 1; }
+	rm -rf $(R23_EARLY_DIR) && mkdir -p $(R23_EARLY_DIR)/formal
+	cp -r rtl $(R23_EARLY_DIR)/rtl && cp -r formal/r23 $(R23_EARLY_DIR)/formal/r23
+	@echo "test-prove-r23-invariants: applying $(R23_EARLY_PATCH)"
+	patch -d $(R23_EARLY_DIR) -p1 < $(R23_EARLY_PATCH) > $(R23_EARLY_DIR)/patch.log \
+	    || { cat $(R23_EARLY_DIR)/patch.log; echo "test-prove-r23-invariants: the patch does not apply"; exit 1; }
+	@$(call R23_RUN,$(R23_EARLY_DIR),invariants,r23_early_invariants)
+	@if $(call R23_FAILED_ON,invariants,r23_early_invariants,!u_growth_request.read_any && !u_growth_request.push_any); then \
+	    echo "test-prove-r23-invariants: the empty pipeline between regions failed on the patched copy, as it should"; \
+	elif grep -q "^r23: invariants PASS" $(FORMAL_DIR)/r23_early_invariants.verdict; then \
+	    echo "test-prove-r23-invariants: the invariants were proven on the patched copy"; exit 1; \
+	else \
+	    echo "test-prove-r23-invariants: the proof did not fail on the empty pipeline between regions"; exit 1; \
+	fi
 
 bmc-r23:
 	@$(call R23_RUN,.,bmc,r23_bmc)
@@ -357,6 +382,52 @@ test-bmc-r23:
 	else \
 	    echo "test-bmc-r23: the bounded check did not fail on the window hold"; exit 1; \
 	fi
+
+# The window hold checked in simulation of the whole block: every bench run with tb/hold_monitor.sv
+# bound into the core must end without a violation, and the same runs on a copy of the RTL with
+# $(R23_BAD_PATCH) must show one.
+SIM_R23_DIR := build/sim_r23
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
+
+# Build the bench with the monitor from the RTL in the given folder
+SIM_R23_BUILD = echo "$@: building the bench on $(1) with the monitor, log in $(2)/build.log"; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --top-module ondioline_rge_tb --Mdir $(2)/obj -o bench -j $(THREADS) \
+	    $(SIM_R23_DIR)/sram_model.v $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v \
+	    $(addprefix $(1)/,$(RTL_FILES)) tb/ondioline_rge_tb.sv tb/hold_monitor.sv > $(2)/build.log 2>&1 \
+	    || { tail -20 $(2)/build.log; echo "$@: the bench did not build on $(1)"; exit 1; }
+
+# Play every bench run and count the runs whose monitor line reports a violation
+SIM_R23_RUNS = found=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(2)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	    timeout 300 $(2)/obj/bench $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+	    line=$$(grep -m1 '^MONITOR window hold:' $$log); \
+	    test -n "$$line" || { tail -5 $$log; echo "$@: no monitor line from $$run"; exit 1; }; \
+	    echo "$@: $(1) $$run: $$(echo $$line | cut -d' ' -f2-)"; \
+	    echo "$$line" | grep -q ' 0 violations' || found=$$((found + 1)); \
+	done
+
+sim-r23:
+	@for file in $(R23_BAD_PATCH) $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v $(SRAM_MODEL); do \
+	    test -f $$file || { echo "sim-r23: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(SIM_R23_DIR) && mkdir -p $(SIM_R23_DIR)/design $(SIM_R23_DIR)/bad
+	sed 's/parameter VERBOSE = 1 *;/parameter VERBOSE = 0 ;/' $(SRAM_MODEL) > $(SIM_R23_DIR)/sram_model.v
+	@grep -q 'parameter VERBOSE = 0 ;' $(SIM_R23_DIR)/sram_model.v \
+	    || { echo "sim-r23: the SRAM model no longer has the expected VERBOSE line"; exit 1; }
+	@$(call SIM_R23_BUILD,.,$(SIM_R23_DIR)/design)
+	@$(call SIM_R23_RUNS,design,$(SIM_R23_DIR)/design); \
+	test $$found -eq 0 || { echo "sim-r23: the window hold is violated in $$found runs of the design"; exit 1; }
+	cp -r rtl $(SIM_R23_DIR)/bad/rtl
+	@echo "sim-r23: applying $(R23_BAD_PATCH)"
+	patch -d $(SIM_R23_DIR)/bad -p1 < $(R23_BAD_PATCH) > $(SIM_R23_DIR)/bad/patch.log \
+	    || { cat $(SIM_R23_DIR)/bad/patch.log; echo "sim-r23: the patch does not apply"; exit 1; }
+	@$(call SIM_R23_BUILD,$(SIM_R23_DIR)/bad,$(SIM_R23_DIR)/bad)
+	@$(call SIM_R23_RUNS,patched,$(SIM_R23_DIR)/bad); \
+	test $$found -gt 0 || { echo "sim-r23: the monitor found no violation on the patched copy"; exit 1; }; \
+	echo "sim-r23: no violation in the design, and violations in $$found runs of the patched copy, as there must be"
 
 # Protocol models, outside CI
 model:

@@ -431,14 +431,17 @@ the sign-off that the bench let pass, and a rule that no case showed.
        tests/cases/mutant_r23.patch, and ``make mutant-r23`` applies it to
        a copy of the RTL and fails while the ``overflow`` run passes on it.
        Sign-off's ``[[fault]]`` entries could carry the same patch once a
-       case kills it. The formal check of formal/r23 (specification,
-       "Verification") does not decide it either. It finds no violation
-       within 27 cycles of reset on the core with the ingest, APB
-       registers, classifier and moment accumulator cut and every SRAM read
-       free, but its k-induction stays undecided. The argument above also
+       case kills it. The formal checks of formal/r23 (specification,
+       "Verification") do not decide it either. On the core with the
+       ingest, APB registers, classifier and moment accumulator cut and
+       every SRAM read free, the bounded check finds no violation within 27
+       cycles of reset, and within 30 in a run stopped after 40 minutes.
+       PDR proves the auxiliary invariants, but the window hold stays
+       undecided under k-induction and under PDR. The argument above also
        has a gap: with one entry in a table, checks on its word leave room
        and hold the mark for as long as they keep coming. In the design at
-       most four seeds share a word of one tick, but with the seed list
+       most four seeds share a word of one tick, and a region closes no
+       earlier than 8 cycles after its last claim, but with the seed list
        free the proof needs the invariant that no bank holds two marks in
        the cycle after a region's last grant, which was not found
      - ``make mutant-r23``, which fails (the run passes on the mutant), and
@@ -446,7 +449,12 @@ the sign-off that the bench let pass, and a rule that no case showed.
        run catches. ``make bmc-r23`` (bounded, passes) and
        ``make test-bmc-r23`` (the same check fails on
        tests/cases/r23_ingest_first.patch). ``make prove-r23`` fails, the
-       induction being undecided. Probes outside the repository: no closed
+       induction being undecided. ``make prove-r23-invariants`` proves the
+       auxiliary invariants, and ``make test-prove-r23-invariants`` fails
+       on tests/cases/r23_close_early.patch. ``make sim-r23`` asserts the
+       window hold in the twelve runs of the whole block (no violation) and
+       fails it in 11 of them on tests/cases/r23_ingest_first.patch.
+       Probes outside the repository: no closed
        region with a mark pending in the twelve runs or in 350 random
        cases, and the mutant's records and ``STALLS`` equal to the RTL's in
        200 random band cases. A later probe, which fires on
@@ -455,7 +463,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
        the ``workload``, ``stress``, ``track``, ``thresholds``, ``edges``,
        ``lanes``, ``overflow`` and ``config`` cases it found no bank with
        more than one mark in the cycle after a region's last grant, nor
-       while a region's request buffer, READ and PUSH were empty
+       while a region's request buffer, READ and PUSH were empty. A third
+       probe of the twelve runs and 1495 random cases found no seed check
+       that held a mark for more than one cycle
    * - C-8
      - Three mutants of the sign-off's control draw survived run r27: a false bank conflict of
        lane 2 against lane 0 (``growth_request.sv`` line 168, slots 2 and 4

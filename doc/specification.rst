@@ -1112,6 +1112,12 @@ and ``rst_n`` is applied after power-up for at least four ``clk`` cycles, so
 the check starts with ``rst_n`` low for four clock edges. Later resets are left
 free. A state is checked only after a core reset.
 
+Auxiliary invariants are asserted beside the property: bounds of the request
+buffer, the push FIFO and each table with what is in flight, the frontier's
+count of free entries, an empty pipeline between regions, and the new seed
+held in the buffer while its mark enters the table. The ``invariants`` task
+proves them and the lane clock check with PDR, leaving the window hold out.
+
 .. list-table:: Window hold checks
    :header-rows: 1
    :widths: 20 40 40
@@ -1133,32 +1139,81 @@ free. A state is checked only after a core reset.
      - k-induction, ``smtbmc`` with yices, depth 6 cycles
      - Undecided, in 58 s: the induction step fails on the window hold, so
        the target fails
+   * - ``make prove-r23-invariants``
+     - PDR (``abc pdr``) on the 20 other assertions, without the window hold
+     - Proven, in 31 s
+   * - ``make test-prove-r23-invariants``
+     - The same proof on a copy of the RTL with
+       tests/cases/r23_close_early.patch, in which a region closes while
+       cells wait in the request buffer
+     - Fails on the empty pipeline between regions, as it must, in 219 s
+   * - ``make sim-r23``
+     - The window hold asserted in simulation of the whole block
+       (tb/hold_monitor.sv bound into the core) in every bench run, then in
+       the same runs on a copy of the RTL with
+       tests/cases/r23_ingest_first.patch
+     - No violation in the 12 runs of the design. At every close the tables
+       had been empty for at least 3 cycles. The patched copy violates the
+       hold in 11 of the 12 runs, as it must. About 3 minutes with 2 threads
 
-The induction is not closed, and the mutant is neither killed nor proven
-equivalent. Auxiliary invariants are asserted with the property: bounds of the
-request buffer, the push FIFO and each table with what is in flight, the
-frontier's count of free entries, an empty pipeline between regions, and the
-new seed held in the buffer while its mark enters the table. With them the
-induction step fails on the window hold itself, from a state in which several
-tables hold two or three marks while only a last PUSH is in flight, and seed
-checks hold one of the marks until the region closes. The same check with a
-depth of 10 cycles (1008 s, outside the target) fails in the same way: one
-table holds two marks in the cycle after the region's last grant, one of them
-is written, and seed checks hold the other until the region closes. In the
-probes of design review row C-7 no table held more than one mark once a
-region's request buffer, READ and PUSH were empty, but no invariant was found
-that excludes these states.
+The window hold itself is not proven, and the mutant is neither killed nor
+proven equivalent. Three longer runs were made outside the targets, and none
+decided it:
 
-By reasoning from the RTL, a proof on this part of the design must show in
-effect that no bank holds two marks in the cycle after a region's last grant.
-A mark left in a table is held by seed checks on its word as long as the table
-has room, and with the seed list read from a free SRAM nothing bounds how many
-checks in a row read that word. In the design at most four seeds share a word
-of one tick, and the moment accumulator, which is cut here, keeps the region
-open for several cycles after its last record, but that is not proven. Note
-also that a mark held in this way lies in a tick at or after the region's
-seed, never in the slot that the hold protects, although a mark of that slot
-can wait behind it in the same bank.
+.. list-table:: Longer runs of the window hold
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``bmc`` task at a depth of 40 cycles, ``abc bmc3``, stopped after
+       40 minutes
+     - No violation within 30 cycles. The 30th cycle alone took 24
+       minutes, and the 31st was unfinished after 12 more. A depth of 60
+       cycles was therefore not run
+   * - ``prove`` task with ``abc pdr`` instead of the induction, stopped
+       after 40 minutes
+     - The 20 other assertions were proven within the first minute. The
+       window hold was still open at frame 14
+   * - ``prove`` task with a depth of 10 cycles
+     - Undecided, in 1008 s, with the same kind of failing step as at depth 6
+
+The induction step fails on the window hold from states in which a table
+holds two marks in the cycle after the region's last grant, one of them is
+written, and seed checks on the word of the other hold it until the region
+closes. With the seed list read from a free SRAM, and the seeds arriving from
+the cut ingest, nothing in the checked part bounds how many checks in a row
+read one word. An invariant that excludes these states would have to show
+that no table holds two marks at a region's last grant, and none was found.
+A bound on the checks would need the ingest's order of seeds and the seed
+list's contents in the checked part.
+
+By reasoning from the RTL, the whole block bounds these holds more tightly.
+Hits arrive sorted by tick and channel, so at most four seeds in a row share a
+word of one tick, and a seed check holds a mark for one cycle. A region also
+closes no earlier than 8 cycles after the last PUSH that claimed a cell,
+because the moment accumulator is busy with that PUSH's record until then. A
+region could therefore close with a mark still waiting only if a table held
+two or more marks at the region's last grant and seed checks held the later
+ones through the cycles up to the close. Whether the request stage can leave
+two marks in one table at that point was not settled. A mark held in this way
+lies in a tick at or after the region's seed, never in the slot that the hold
+protects, although a mark of that slot can wait behind it in the same bank. A
+case that kills the mutant would also need the ingest to write that slot's
+word while the mark ahead is held. No such case was found.
+
+A probe with a wider monitor, which is not kept in the repository, ran the 12
+bench runs and 1495 random cases of dense seed-level clusters under varied
+windows and ``GEN_LIMIT``. It found no violation, no table with more than one
+mark while REQUEST, READ and PUSH were empty, no seed check that held a mark
+for more than one cycle, and no close at which the tables had been empty for
+fewer than 3 cycles.
+
+Note that on the ingest-first copy the bench itself passes 11 of the 12 runs
+(``workload`` fails on ``tick_cycles`` only), so the records alone do not show
+that fault.
 
 ``make bmc-r23`` and ``make test-bmc-r23`` run in CI. ``make prove-r23`` does
-not, because it fails while the induction is undecided.
+not, because it fails while the induction is undecided. ``make
+prove-r23-invariants``, ``make test-prove-r23-invariants`` and ``make sim-r23``
+are outside CI as well, to keep its run-time.

@@ -79,12 +79,15 @@ module r23_checks #(
 
   assign checked = reset_seen & rst_core_n;
 
-  // Window hold, sampled at every edge that loads hold_valid
+  // Window hold, sampled at every edge that loads hold_valid. The invariants
+  // task leaves it out, so that PDR proves the assertions below on their own.
+`ifndef R23_INVARIANTS
   always @(posedge clk) begin
     if (checked) begin
       assert (u_seed_control.tables_empty || u_seed_control.start_now || u_seed_control.region_active);
     end
   end
+`endif
 
   // Show that the bound reaches a closing region and a mark waiting in a
   // table. Each of these must fail.
