@@ -440,6 +440,15 @@ took a clean clone of the commit named.
      - 250
      - not run
      - 0.47
+   * - r47
+     - c95421f (clean clone), continued at 4ba685d and 7ba689d, ``make signoff ECO=0`` at f1af2f3
+     - sign-off, SIGNOFF FAIL on two stale pending rows
+     - -2.35
+     - -1,042
+     - +0.01
+     - 250
+     - 897
+     - 0.47
 
 r09 is the CI run itself (17 min 36 s at 8 threads): cases-check, the bench
 and mutants (23 of 30 and 16 of 20), global placement, early sign-off
@@ -455,7 +464,7 @@ detailed router's violations after its second pass.
 The slack of r20, r22, r23, r26, r31, r37 to r42, r45 and r46 is that of the global routes, with
 their parasitics, r28's that of global placement, r21's, r32's and r33's that
 of detailed placement, and r30's, r34's, r35's and r44's that of the clock stage
-after its repairs. The overflow of r32 and r33 is that of a global route of
+after its repairs. r47's slack is that of sign-off on the extracted layout, and its DRC count the detailed router's violations after its last pass. The overflow of r32 and r33 is that of a global route of
 the placed database, before the clock tree. r24 and r25 routed only the
 clock nets, so their DRC column counts the detailed router's violations on
 those alone.
@@ -478,6 +487,7 @@ Records of the runs that decided something:
 - r29_outline_by_cells_and_macros.rst: the bench against the control mutants, the outline at 46% of cells and macros, its channel widths, routability-driven placement, the clock tree of one branch a tap and the first whole run, stopped at global routing (r29 to r38)
 - r39_whole_run.rst: the whole run of the new outline, stopped in detailed routing, queue 1 turned and channels 2 and 3 blocked (r39 to r41)
 - r42_blocked_channels_and_hubs.rst: channels 2 and 3 blocked above a strip for the pins' buffers, the crossing report's track count, unit regions, the gates' test enable and the clock tree with hubs (r42 to r46)
+- r47_hub_tree_whole_run.rst: the whole run with clock hubs, its detailed route stopped by the SRAM pins, the ECO stage stopped in its reroute, and the first sign-off of the new outline
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the

@@ -6,16 +6,16 @@ ondioline_rge,bench_stall_cycles,0
 ondioline_rge,bench_stress_tick_cycles,202.24
 ondioline_rge,bench_tick_cycles,39.15
 ondioline_rge,bench_track25_cycles,71.88
-ondioline_rge,cell_area_um2,727753
-ondioline_rge,core_area_um2,3.8673e+06
-ondioline_rge,die_area_um2,4.05749e+06
-ondioline_rge,excepted_endpoints,3975
+ondioline_rge,cell_area_um2,763905
+ondioline_rge,core_area_um2,7.21179e+06
+ondioline_rge,die_area_um2,7.46916e+06
+ondioline_rge,excepted_endpoints,4071
 ondioline_rge,exceptions,13
-ondioline_rge,hold_slack_ns,0.017824
+ondioline_rge,hold_slack_ns,0.012343
 ondioline_rge,max_delays_ns,62.5
 ondioline_rge,period_ns,12.5
-ondioline_rge,power_mw,189.093
-ondioline_rge,setup_slack_ns,-3.18069
+ondioline_rge,power_mw,198.502
+ondioline_rge,setup_slack_ns,-2.34738
 ondioline_rge,synth_cells,56919
-ondioline_rge,timed_endpoints,43950
-ondioline_rge,wire_length_um,5.78656e+06
+ondioline_rge,timed_endpoints,44034
+ondioline_rge,wire_length_um,5.39383e+06

@@ -9,11 +9,11 @@ block, `ondioline_rge`, in sky130 with the high-density cells and ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, to be closed at 80 MHz at the
 long-life grade.
 
-![Placed block of run r39, cells colored by unit](doc/images/units_r39_placed.png)
+![Routed block of run r47, cells colored by unit](doc/images/units_r47_routed.png)
 
-The picture is the placed block of run r39, written by flow/lib/unit_map.tcl
+The picture is the routed block of run r47, written by flow/lib/unit_map.tcl
 and flow/lib/unit_picture.py (the recipe of `make unit-pictures`) from its
-placed database: the ten macros in grey in two rows, the band between them,
+final database: the ten macros in grey in two rows, the band between them,
 the four channels and the row ends. Each unit has its color: the lanes red,
 the moment accumulator gold, the banks blue, the request stage orange, push
 compaction purple, the frontier queue green, seed control brown, the ingest
@@ -25,23 +25,24 @@ runs/r18_release.rst). The core is now sized at 46% of the synthesized cells
 and the macros together, as `initialize_floorplan` and the sign-off count
 utilization: a die of 3348.80 x 2230.40 um with a band of 826 um between the
 macro rows and channels of 280, 150, 150 and 280 um (runs r30 to r39,
-runs/r29_outline_by_cells_and_macros.rst). Run r39 took a clean
-clone of 6193fdc through `make signoff`, continued at ce1da84 and 68edbc9
-from global routing (runs/r39_whole_run.rst). Global placement keeps most units in one compact
-group in the middle of the band (the moment accumulator still lies as a strip),
-every line but one channel mouth below 70% of its derated tracks, and global
-routing ends with 2,541 gcells of overflow, against 251,262 on the old outline
-(r27). Detailed routing went from 97,511 to 14,501 violations in six passes,
-falling by 7% in the last one, and was stopped there because it would not
-have converged within the session, so r39 gives no sign-off verdict, and the
-last whole sign-off is still r27's on the old outline (SIGNOFF OPEN; runs/r27_last_whole_run.rst). The
-open items, each in signoff/pending with its figure and cause, are the
-routing and everything that follows it (antenna, drc, lvs, electrical), setup
-(-2.47 ns on r39's global routes, on the queue count into the request stage
-and on the clock gates' enables), clock insertion (4.28 ns at ss on the
-placement estimate against 3.5 ns, while skew and slew meet their limits
-there), and the clock trunk rule, which the router drops when it is set before
-global routing.
+runs/r29_outline_by_cells_and_macros.rst). Channels 2 and 3, which hold no
+bank read logic, are blocked to the placer, and the clock taps hang on hubs
+in the band instead of one branch each from the root (runs r42 to r46,
+runs/r42_blocked_channels_and_hubs.rst). On that flow run r47 took a clean
+clone through `make signoff` (runs/r47_hub_tree_whole_run.rst). Global
+routing ends with 250 gcells of overflow, against 2,541 in r39 and 251,262 on
+the old outline (r27). Detailed routing went from 56,905 violations to 897 in
+16 passes, and from the twelfth pass on every remaining violation sat at an
+SRAM pin on the macros' long sides, where the router finds only planar access.
+The sign-off of r47 (built without the ECO stage, which stopped in its
+reroute) gives SIGNOFF FAIL. Its two failures, LVS and the clock checks, are
+pending rows with nothing left under them: LVS is clean and the clock-pin slew
+passes, and both rows are now removed. Open are routing and DRC (the SRAM
+pins), antennas (276 nets), setup at ss (-2.35 ns) and slew (1,588 pins at
+ss). Hold passes at every corner in both modes, and IR drop is 0.34% on VPWR.
+Among the own checks, the clock report (insertion 4.12 ns and slew 0.40 ns at
+ss) and the clock trunk (89.7% at double width) fail. Release 1.1 is not
+declared.
 
 **RTL freeze** was declared at 5cf8af8. Every RTL change since gives its
 reason from a report, a review finding or a failing test in its commit
@@ -55,57 +56,52 @@ routed in run r27, not in release 1.0).
 
 ## Targets and results
 
-The last column names the run of each figure. Run r39 is the new outline's
-whole run, which stopped in detailed routing, r29 the function run of the
-current bench, and r27 the last whole sign-off, on the old outline, for the
-checks that r39 did not reach. Timing is at the long-life grade: 5% OCV and 7%
+The last column names the run of each figure. Run r47 is the new outline's
+whole sign-off, built without the ECO stage, and r29 the function run of the
+current bench. Timing is at the long-life grade: 5% OCV and 7%
 ageing on every cell, 0.375 ns setup uncertainty. Paths through the SRAMs rest
 on their typical-only view scaled by the grade's derate, so those figures and
 the power and IR drop are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not reached on the new outline; SIGNOFF OPEN on the old one (routing, antenna, drc, lvs, slack, clocks, electrical) | r39; r27 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: lvs and clocks on stale pending rows (both pass now); open routing, antenna, drc, slack, electrical | r47 |
 | Workload cycles a tick (`tick_cycles`) | at most 40 | 39.15 | r29 (bench) |
 | Growth loop without conflicts (`loop_cycles`) | at most 7 | 7 on `track`; longer behind a stall (design review, row A-5) | r29 (bench) |
 | 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r29 (bench) |
 | Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r29 (bench) |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r29 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset and the k-induction is undecided (`make bmc-r23`, `make prove-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23` |
-| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r39 (floorplan) |
-| Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r39 (floorplan check) |
-| Band density | at most 65% | 25.4% placed | r39 (floorplan check in CI on 6193fdc) |
-| Nets across each line at global placement | below about 70% of the derated tracks | worst 75% (channel 3's south mouth); middle column 65% | r39 |
-| Global route overflow | 0 | 2,541 gcells (met3 1,369, met1 772) | r39 |
-| Nets across each line at global routing | below the derated tracks | worst 123% (channel 3's south mouth, on the global route database); middle column 69% | r39 |
-| Detailed routing | no violation | 14,501 after six passes, not converged | r39 |
-| Setup, func (WNS / TNS) | 0 | ss -2.47 / -1,137 ns on the global routes | r39 |
-| Hold, func | 0 | ss +0.04 ns on the global routes | r39 |
-| Clock insertion delay | at most 3.5 ns | 4.28 (ss), 2.46 (tt), 1.71 (ff) ns on the placement estimate | r35 (clock_report) |
-| Clock skew | at most 0.6 ns | 0.53 (ss), 0.34 (tt), 0.26 (ff) ns on the placement estimate | r35 (clock_report) |
-| Clock slew, every tree pin | at most 0.35 ns | 0.33 (ss), 0.21 (tt), 0.16 (ff) ns on the placement estimate | r35 (clock_report) |
-| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | not measured on the new outline | r39 |
-| Clock trunk on met3/met4 at double width | 100% | not measured on the new outline; 84.8% on the old one | r27 (clock_trunk) |
-| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | not measured on the new outline | r39 |
-| Static IR drop | 3% per rail | not measured on the new outline; VPWR 0.36%, VGND 0.31% on the old one | r27 |
-| DRC, LVS, antennas | clean | not reached on the new outline | r39 |
-| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r39 (floorplan check) |
-| Standard cells | recorded | 56,929 synthesized (0.47 mm2) | r39 (synthesis) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset (30 in a run stopped after 40 minutes), PDR proves the auxiliary invariants, the window hold stays undecided under k-induction and PDR, and it holds in simulation of the twelve runs (`make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23` |
+| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r47 (floorplan) |
+| Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r47 (floorplan check) |
+| Band density | at most 65% | 25.7% placed | r47 (floorplan check) |
+| Nets across each line at global placement | below about 70% of the derated tracks | worst 75% (the middle column, with the supply's tracks left out); every channel mouth below 41% | r47 |
+| Global route overflow | 0 | 250 gcells (met3 178, met2 49, met1 19, met4 4), 79 of them in the band | r47 |
+| Nets across each line at global routing | below the derated tracks | worst 77% (the middle column); channel mouths at most 69% | r47 |
+| Detailed routing | no violation | 897 after 16 passes, every one at an SRAM pin; the sign-off's checker counts 881 | r47 |
+| Setup, func (WNS / TNS) | 0 | ss -2.35 / -1,042 ns on 1,352 endpoints; tt and ff and shift mode pass | r47 (slack) |
+| Hold, func and shift | 0 | passes at ss, tt and ff in both modes | r47 (slack) |
+| Clock insertion delay | at most 3.5 ns | 4.12 (ss), 2.35 (tt), 1.58 (ff) ns, extracted | r47 (clock_report) |
+| Clock skew | at most 0.6 ns | 0.44 (ss), 0.30 (tt), 0.21 (ff) ns, extracted | r47 (clock_report) |
+| Clock slew, every tree pin | at most 0.35 ns | 0.40 (ss), 0.24 (tt), 0.18 (ff) ns, extracted | r47 (clock_report) |
+| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | both pass | r47 (clocks) |
+| Clock trunk on met3/met4 at double width | 100% | 89.7% of 113,886 um on 807 nets | r47 (clock_trunk) |
+| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | 1,588 pins over 0.75 ns at ss (worst 2.20 ns), 1 capacitance miss, 28 clock leaf buffers at fanout 20 or 21 | r47 (electrical) |
+| Static IR drop | 3% per rail | VPWR 0.34%, VGND 0.32% | r47 (ir) |
+| DRC, LVS, antennas | clean | 837 DRC markers outside the SRAMs (822 at their pins, 15 npc.2); LVS clean; 276 nets over an antenna ratio | r47 |
+| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r47 (floorplan check) |
+| Standard cells | recorded | 56,919 synthesized (0.47 mm2), 0.76 mm2 placed with the tree, repair and diodes | r47 (sign-off figures) |
 
 The new outline removed the cause of r27's misses, the crossings that no
-placement of the old band could route. What is open now has three causes.
-Global routing still overflows in one strip of the band above queue 0's column,
-whose cause is not found yet (run r40 ruled out the queue macros' port-0
-sides), in rows across queue 0, where repair buffers join logic placed deep in
-channels 2 and 3 (blocking those channels removed them in run r41 but raised
-setup TNS sevenfold), and at channel 3's south mouth, where the clock trunk, the reset and
-scan pins, queue 0's read data and bank 2's port 0 meet, so detailed routing
-converges slowly. The setup misses are deep paths of the RTL (the queue count
-into the request stage, about 30 gates) and the clock gates' enables, which
-the gates at the root take about 3.5 ns ahead of the registers that drive
-them. The clock tree spends about 1.8 ns in stages that cover no distance
-(head, spreading buffer, tap and leaf), so its insertion does not reach 3.5 ns
-with the root at one channel's mouth (specification, "Clock tree").
+placement of the old band could route, and the clock hubs removed most of
+the overflow that was left. What is open now has three causes. The detailed
+router finds only planar access to the SRAMs' side pins, which the rotation
+turns across met4's preferred direction, and every violation left after its
+twelfth pass sits at those pins (runs/r47_hub_tree_whole_run.rst). The setup
+misses are deep paths of the RTL, the banks' chain and the queue count into
+the request stage, at ss only. The slew misses are long repair-buffer nets
+that the ECO stage was to mend, and that stage stopped in its reroute on
+wires its router could not read (DRT-1010).
 
 ## Using the repository
 
@@ -138,12 +134,14 @@ which must fail (about two minutes together). On a clean clone of
 | `make mutant-r23` | Play the `overflow` run on a copy of the RTL without the window hold's pending-mark term (tests/cases/mutant_r23.patch); fails while the run passes on it (design review, row C-7) |
 | `make bmc-r23`, `make test-bmc-r23` | Bounded formal check of the window hold for 27 cycles from reset (formal/r23), and the same check on a copy of the RTL with tests/cases/r23_ingest_first.patch, which must fail |
 | `make prove-r23` | k-induction of the window hold; fails while the induction is undecided (outside CI, about a minute) |
+| `make prove-r23-invariants`, `make test-prove-r23-invariants` | PDR proof of the window hold's auxiliary invariants (about 30 s), and the same proof on a copy of the RTL with tests/cases/r23_close_early.patch, which must fail (about 4 minutes); outside CI |
+| `make sim-r23` | The bench runs with the window hold asserted by tb/hold_monitor.sv, on the RTL and then on a copy with tests/cases/r23_ingest_first.patch, which must violate it (outside CI, about 3 minutes with 2 threads) |
 | `make model` | The two Murphi models of the marking protocol (outside CI, a few minutes) |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `placed`, `cts`, `groute`, `route`, `eco`, `final` | Flow stages, each rebuilt when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and reroutes the nets it changed |
 | `make gds`, `make views`, `make handoff` | GDS and the hand-off views (netlists, LEF, Liberty and SPEF for each corner, SDC of both modes, grade scripts, clock-trunk report, port timing) from the final database; `make handoff` fails on a missing or empty view |
 | `make lef-check`, `make test-lef-check` | Read the LEF abstract back and compare its pins with the final database, and the same on a deliberately wrong abstract, which must fail |
 | `make unit-pictures` | Pictures of the placed and the routed block with the cells colored by unit |
-| `make signoff` | Every stage to GDS, `signoff run` on every check in both modes at all three corners, then the own checks (`RECORD=--record` renews runs/signoff.csv) |
+| `make signoff` | Every stage to GDS, `signoff run` on every check in both modes at all three corners, then the own checks (`RECORD=--record` renews runs/signoff.csv; `ECO=0` builds the final database from the routed one, without the ECO stage) |
 | `make own-checks`, `make test-own-checks` | The project's own checks on the final views, and each of them on a bad input |
 | `make ci-place` | Flow through global placement, early sign-off and the floorplan check, which must also fail a 2:1 target and the outline at 86% of cells and macros |
 
