@@ -688,7 +688,7 @@ the hub feeds one driver for each of its taps:
      - 0.48
    * - Leaf
      - ``clkbuf_4`` to ``clkbuf_16``
-     - up to 20 sinks within 50 um (register taps only)
+     - up to 16 sinks within 50 um (register taps only)
      - 0.36
 
 A ``clkbuf_16`` keeps its edge near 0.3 ns at ss over about 850 um of clock

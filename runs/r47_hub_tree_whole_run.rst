@@ -135,8 +135,8 @@ The own checks:
 
 The shift mode gives the same clock figures as func at each corner. The 28
 fanout misses are leaf buffers of the tree builder's clusters of 20 sinks,
-against the fanout limit of 16, and the clustering size is the next change
-for them. The npc.2 markers were not traced. runs/signoff.csv holds the
+against the fanout limit of 16. The clock script now asks for clusters of
+16, which no run has built yet. The npc.2 markers were not traced. runs/signoff.csv holds the
 run's figures.
 
 Not run

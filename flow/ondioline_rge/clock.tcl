@@ -465,12 +465,13 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
 # Build the leaf trees under the taps
-# Clusters of 20 sinks within 50 um keep the leaf nets short enough for 0.22 ns of slew at the
-# slow corner. The trunk's rule is assigned after timing repair, since repair's router estimate
+# Clusters of 16 sinks within 50 um keep the leaf nets short enough for 0.22 ns of slew at the
+# slow corner, and the leaf buffers within the fanout limit of 16 (clusters of 20 gave 28 leaf
+# buffers a fanout of 20 or 21 in run r47). The trunk's rule is assigned after timing repair, since repair's router estimate
 # fails on nets with a non-default rule.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $tap_buffer -buf_list $leaf_buffers \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50 \
     -apply_ndr none
 
 # Take out the tree builder's root buffer under each tap

@@ -11,7 +11,7 @@ proc track_count {layer_name horizontal low high skip} {
 }
 
 # List the spans, across one layer's tracks, that the supply shapes crossing a position block
-# The met1 rails take about a third of the met1 tracks in every row, and the global router leaves
+# The met1 rails take about a quarter of the met1 tracks in every row, and the global router leaves
 # them out of its capacity too.
 proc supply_ranges {layer_name horizontal position} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
