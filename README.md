@@ -33,7 +33,8 @@ clone through `make signoff` (runs/r47_hub_tree_whole_run.rst). Global
 routing ends with 250 gcells of overflow, against 2,541 in r39 and 251,262 on
 the old outline (r27). Detailed routing went from 56,905 violations to 897 in
 16 passes, and from the twelfth pass on every remaining violation sat at an
-SRAM pin on the macros' long sides, where the router finds only planar access.
+SRAM pin, nearly all on the macros' long sides, where the router finds only
+planar access.
 The sign-off of r47 (built without the ECO stage, which stopped in its
 reroute) gives SIGNOFF FAIL. Its two failures, LVS and the clock checks, are
 pending rows with nothing left under them: LVS is clean and the clock-pin slew
