@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
-.PHONY: unit-pictures all grade synth floorplan scan pdn place placed cts groute route eco final signoff ci-place check-floorplan test-floorplan-check \
+.PHONY: unit-pictures pin-access-sweep all grade synth floorplan scan pdn place placed cts groute route eco final signoff ci-place check-floorplan test-floorplan-check \
         bench function cases-check mutant-r23 prove-r23 prove-r23-invariants test-prove-r23-invariants bmc-r23 test-bmc-r23 sim-r23 model ci FORCE
 .DELETE_ON_ERROR:
 
@@ -37,6 +37,12 @@ $(GRADE_DIR)/derates.tcl: $(BUILD_DIR)/grade.stamp
 	python3 flow/grade/sram_views.py --lib $(SRAM_LIB) $(GRADE_DIR)/$(SRAM)_TT_1p8V_25C.lib \
 	    --lef $(SRAM_LEF) $(GRADE_DIR)/$(SRAM).lef
 	python3 flow/grade/derates.py $(SLOW_LIB) $(TYPICAL_LIB) $@
+
+# Route one SRAM alone at several met4 track offsets, which chose the flow's offset (run r48)
+PIN_ACCESS_CASES := "0.46 R90" "0.46 MYR90" "0.58 R90" "0.58 MYR90" "0.58 R270" "0.58 MXR90" "0.56 R90" "0.60 R90"
+
+pin-access-sweep: $(GRADE_DIR)/derates.tcl
+	scripts/pin_access/sweep.sh $(GRADE_DIR)/$(SRAM).lef $(BUILD_DIR)/pin_access 20 $(PIN_ACCESS_CASES)
 
 # Flow stages, each rebuilt when the content of its inputs changes
 COMMON := $(FLOW_SETUP) flow/lib/common.tcl flow/$(BLOCK)/func.sdc $(BUILD_DIR)/grade.stamp

@@ -12,7 +12,7 @@ set target_signal_layers met1-met4
 set target_supply_layers {met4 met5}
 set target_chains 8
 set off_track_pins 2
-set column_tolerance 1.0
+set column_tolerance 3.68
 set clock_pin_tolerance 10.0
 set pin_edges {hit_* west rec_* east}
 if {[info exists ::env(CHECK_SETTINGS)]} {

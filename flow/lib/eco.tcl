@@ -26,6 +26,24 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout > $report
 
+# Keep the repairs off the nets of the SRAM pins and the cells on them
+# The router reached the macros' side pins only by planar access, and on rerouted nets to those pins
+# it stopped with non-orthogonal wires (DRT-1010 on 99 nets in run r47).
+set held {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend held $net
+        foreach other [$net getITerms] {
+            if {![[[$other getInst] getMaster] isBlock]} { lappend held [$other getInst] }
+        }
+    }
+}
+set held [lsort -unique $held]
+foreach object $held { $object setDoNotTouch 1 }
+
 # Note each instance's master and place, so that the nets of what the repairs change are found
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -44,6 +62,7 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_constraints
+foreach object $held { $object setDoNotTouch 0 }
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that the routed wires of untouched nets stay valid.
@@ -83,6 +102,11 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 # that would otherwise pass over them up to the full limit.
 set_thread_count $droute_threads
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 4 -verbose 1
+
+# Repair the antennas of the rerouted nets, and route the diodes in
+if {[repair_antennas -iterations 3 -ratio_margin 30]} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 4 -verbose 1
+}
 set_thread_count $threads
 filler_placement $filler_cells
 global_connect

@@ -6,16 +6,21 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $block_dir/route.tcl
 
-# Route once for the parasitics of hold repair
+# Route once for the parasitics of the repairs
 global_route -congestion_iterations 10 -allow_congestion -verbose
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -global_routing
+
+# Repair setup on the global routes
+# Setup read -1.48 ns and -285 ns TNS on the placement estimates after the tree, and -2.04 ns and
+# -1,154 ns on the global routes (run r47), where nothing repaired it.
+repair_timing -setup -repair_tns 50 -max_passes 10
 
 # Repair hold on the global routes, in both modes, and route again
 # The clock stage repairs hold on placement estimates alone, and the routed tree's detours then left
 # -0.41 ns at sign-off (run r18). An incremental route after each buffer took over 15 minutes for
 # the first of 72 endpoints in this congestion, so the block is routed once more instead.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin

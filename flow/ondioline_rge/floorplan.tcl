@@ -112,64 +112,78 @@ foreach {row names} $macro_rows {
     }
 }
 
-# Count the signal pins of a macro that a routing track reaches from outside
-# Pins on the east and west sides are met3 or met4 and are reached by met3 tracks, the others by
-# met2 or met4 tracks. The tracks lie half a pitch off the die origin.
 proc track_pitch {layer} {
     global tech dbu
     return [expr {[[$tech findLayer $layer] getPitch] / double($dbu)}]
 }
 
-proc crosses_track {layer low high} {
-    global dbu
-    set pitch [expr {round([track_pitch $layer] * $dbu)}]
-    set first [expr {$pitch / 2 + $pitch * int(ceil(($low - $pitch / 2) / double($pitch)))}]
-    return [expr {$first <= $high}]
+# Measure how far a macro edge reaches into its global-route gcell
+# An edge facing north or east ends that far above the gcell's lower bound, one facing south or west
+# that far below its upper bound.
+proc gcell_depth {edge facing} {
+    global gcell_size
+    set offset [expr {fmod($edge, $gcell_size)}]
+    if {$facing in {south west}} { set offset [expr {$gcell_size - $offset}] }
+    return [expr {$offset < 0.01 || $offset > $gcell_size - 0.01 ? $gcell_size : $offset}]
 }
 
-proc pins_on_track {inst} {
-    set outline [$inst getBBox]
-    set count 0
-    foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
-        set box [$pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$x - [$outline xMin] < 2000 || [$outline xMax] - $x < 2000} {
-            incr count [crosses_track met3 [$box yMin] [$box yMax]]
-        } else {
-            incr count [expr {[crosses_track met2 [$box xMin] [$box xMax]] || [crosses_track met4 [$box xMin] [$box xMax]]}]
+# Pick the candidate whose macro edges lie least deep in their gcells beyond the pins
+# An edge shallower than its pins leaves their ends in the next gcell, which the macro fills.
+proc nearest_pin_depth {candidates depths_of} {
+    global pin_depth
+    set best ""
+    foreach candidate $candidates {
+        set miss 0.0
+        foreach depth [$depths_of $candidate] {
+            set excess [expr {$depth >= $pin_depth ? $depth - $pin_depth : 10.0 * ($pin_depth - $depth)}]
+            set miss [expr {max($miss, $excess)}]
+        }
+        if {$best eq "" || $miss < $best_miss - 0.001} {
+            set best $candidate
+            set best_miss $miss
         }
     }
-    return $count
+    return $best
 }
 
-# Place the columns on the site grid and the rows on the row grid
-# The columns are packed toward the middle with the channel widths given. Each column takes the one
-# of two neighboring sites that puts more of its macros' pins on tracks, since met4 has twice the
-# site pitch. The rows are flush with the core's north and south edges.
+# Place the rows on the row grid and the columns on the met4 grid
+# The pins of a macro edge lie in one gcell of the global router, whose capacity falls with the
+# share of it that the macro covers. The south row's pin edge lay 5.2 um into its gcells and
+# overflowed there, and the north row's, 3.2 um in, did not (run r47). Each edge is therefore put
+# just deeper than its pins from its gcell's outer bound as the grids allow. Both rows move only
+# northward, the south one away from the die edge and the north one away from the band, and a
+# column at most 8 sites either way. Each column lies on a multiple of the met4 pitch, so that its
+# macros' side pins meet the met4 tracks as the flow settings give.
+set gcell_size [expr {15 * [track_pitch met2]}]
+set pin_box [[[lindex $macros 0] findITerm dout1\[0\]] getBBox]
+set pin_depth [expr {max([$pin_box dx], [$pin_box dy]) / double($dbu)}]
 set core_x0 [snap $margin_x $site_width]
-set core_y0 [snap $margin_y $row_height]
 set core_x1 [expr {$core_x0 + [snap $core_width $site_width]}]
+proc nearest_first {start step count {directions {up down}}} {
+    set candidates [list $start]
+    for {set k 1} {$k <= $count} {incr k} {
+        if {"up" in $directions} { lappend candidates [expr {$start + $k * $step}] }
+        if {"down" in $directions} { lappend candidates [expr {$start - $k * $step}] }
+    }
+    return $candidates
+}
+proc south_row_depths {y} { global macro_height; return [list [gcell_depth [expr {$y + $macro_height}] north]] }
+proc north_row_depths {y} { return [list [gcell_depth $y south]] }
+proc column_depths {x} {
+    global macro_width dbu
+    set pitch [expr {round([track_pitch met4] * $dbu)}]
+    if {round($x * $dbu) % $pitch} { return 1e6 }
+    return [list [gcell_depth $x west] [gcell_depth [expr {$x + $macro_width}] east]]
+}
+set core_y0 [nearest_pin_depth [nearest_first [snap $margin_y $row_height] $row_height 2 up] south_row_depths]
 set north_y [expr {$core_y0 + [snap [expr {$core_height - $macro_height}] $row_height]}]
+set north_y [nearest_pin_depth [nearest_first $north_y $row_height 3 up] north_row_depths]
 set column_x {}
 set left [expr {$core_x0 + $row_end}]
 for {set column 0} {$column < 5} {incr column} {
-    set target [snap $left $site_width]
-    set best ""
-    foreach x [list $target [expr {$target + $site_width}]] {
-        set reached 0
-        foreach {row names} $macro_rows {
-            set inst [dict get $slots [lindex $names $column]]
-            $inst setLocation [expr {round($x * $dbu)}] [expr {round(($row eq "south" ? $core_y0 : $north_y) * $dbu)}]
-            incr reached [pins_on_track $inst]
-        }
-        if {$best eq "" || $reached > $best} {
-            set best $reached
-            set best_x $x
-        }
-    }
-    lappend column_x $best_x
-    set left [expr {$best_x + $macro_width + [lindex [concat $channel_widths 0] $column]}]
+    set x [nearest_pin_depth [nearest_first [snap $left $site_width] $site_width 8] column_depths]
+    lappend column_x $x
+    set left [expr {$x + $macro_width + [lindex [concat $channel_widths 0] $column]}]
 }
 set core_y1 [expr {$north_y + $macro_height}]
 set die_x1 [snap [expr {$core_x1 + $margin_x}] $site_width]
@@ -184,12 +198,12 @@ $block setCoreArea [odb::new_Rect [expr {round($core_x0 * $dbu)}] [expr {round($
     [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 puts [format "floorplan: die %.2f x %.2f um, aspect %.3f" $die_x1 $die_y1 [expr {$die_x1 / $die_y1}]]
 
-# Make the routing tracks, offset by half a pitch
+# Make the routing tracks, offset by half a pitch but the vertical met4 tracks
 foreach layer {li1 met1 met2 met3 met4 met5} {
     set pitch_x [expr {[[$tech findLayer $layer] getPitchX] / double($dbu)}]
     set pitch_y [expr {[[$tech findLayer $layer] getPitchY] / double($dbu)}]
-    make_tracks $layer -x_pitch $pitch_x -x_offset [expr {$pitch_x / 2}] \
-        -y_pitch $pitch_y -y_offset [expr {$pitch_y / 2}]
+    set offset_x [expr {$layer eq "met4" ? $met4_track_offset : $pitch_x / 2}]
+    make_tracks $layer -x_pitch $pitch_x -x_offset $offset_x -y_pitch $pitch_y -y_offset [expr {$pitch_y / 2}]
 }
 
 # Fix the macros in place
@@ -199,8 +213,7 @@ foreach {row names} $macro_rows {
         set inst [dict get $slots $slot]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
-        puts [format "floorplan: %-7s %-48s %-6s at %.2f %.2f, %d pins on tracks" $slot [$inst getName] \
-            [$inst getOrient] $x $y [pins_on_track $inst]]
+        puts [format "floorplan: %-7s %-48s %-6s at %.2f %.2f" $slot [$inst getName] [$inst getOrient] $x $y]
     }
 }
 

@@ -27,7 +27,9 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set wire_rc $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Cells kept out of synthesis and repair
+# and2_0 breaks the kit's npc.2 rule beside several cells, fillers among them (15 markers in run r47).
 set dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dlxbn_* sky130_fd_sc_hd__dlxbp_*
     sky130_fd_sc_hd__dlrbn_* sky130_fd_sc_hd__dlrbp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_*
@@ -67,6 +69,14 @@ set pin_buffer_depth 60.0
 set signal_layers met1-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set clock_layers met3-met4
+
+# Put a met4 track 0.58 um inside each SRAM's west edge, and so 0.12 um inside its east edge
+# The side pins are met4 stubs 1.06 um deep across the layer's direction, which the router reaches
+# only from the side. With the tracks half a pitch off the edges, 893 violations stayed at those pins
+# after 16 passes (run r47). One rotated macro with its 141 pins routed alone kept 130 to 154
+# violations with half a pitch, and 0 to 4 with this offset in each of the four orientations. At
+# 0.56 and 0.60 um it kept 42 to 107 again (run r48).
+set met4_track_offset 0.58
 set supply_layers {met4 met5}
 
 # Placement
