@@ -495,14 +495,16 @@ sizes the core from the synthesized netlist and checks the result:
 
    * - Figure
      - Value
-   * - Standard cells at synthesis
-     - 471,599 um2
+   * - Standard cells at synthesis (run r49)
+     - 471,694 um2
    * - Macros, 10 x 683.1 x 416.54 um
      - 2,845,385 um2
    * - Core at 46%
-     - 7,211,719 um2, 3289 x 2193 um
-   * - Die, with margins of 30 um east and west and 20 um north and south
-     - 3348.80 x 2230.40 um (7,469,180 um2), 1.501:1
+     - 7,211,041 um2, 3289 x 2193 um
+   * - Core with the rows aligned to the gcells
+     - 7,229,682 um2, 3289.1 x 2198.1 um, 45.9%
+   * - Die, with margins of about 30 um east and west and 20 um north and south
+     - 3348.80 x 2238.56 um (7,496,490 um2), 1.496:1
 
 The cells fill about 11% of the core that the macros leave free. The
 placement density of 0.60 keeps each unit compact in the middle of the band,
@@ -554,23 +556,44 @@ branches leave the root both ways.
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Part, as placed in run r49
      - Width (um)
    * - West row end (port 0 of banks 0 and 4)
-     - 173.4
+     - 176.2
    * - Channel 1, ``dout1`` of banks 0, 1, 4 and 5
-     - 280
+     - 279.9
    * - Channel 2, port 0 of bank 1 and queue 0, APB control pins
-     - 150
+     - 149.3
    * - Channel 3, ``dout1`` of the queue, port 0 of bank 2, clock, reset and
        scan pins
-     - 150
+     - 149.3
    * - Channel 4, ``dout1`` of banks 2, 3, 6 and 7
-     - 280
+     - 280.8
    * - East row end (port 0 of banks 3 and 7)
-     - 172.7
+     - 170.9
    * - Band between the rows (height)
-     - 826.3
+     - 831.9
+
+The rows and columns also take the global router's grid and the met4 tracks
+into account. The router's gcells are 6.9 um square (15 met2 tracks), and the
+pins of a macro edge fall into one row or column of them. A gcell that the
+macro fills beyond its pins keeps little room for their wires, and the south
+row's edge toward the band, 5.2 um into its gcells, overflowed there in run
+r47 while the north row's, 3.2 um in, did not. Each edge is therefore placed
+just deeper than its pins (1.06 um) into its gcell, as far as the row and
+site grids allow. The south row moves up to two rows north, the north row up
+to three rows north, and each column up to 8 sites either way, so the widths
+above can differ by up to 3.7 um (the floorplan check's tolerance).
+
+The side pins of the rotated macros cross met4's direction, and the router
+reaches them only from the side. The macro's obstructions are wide shapes
+0.62 um inside its edge, which the router keeps 0.4 um from, so whether a pin
+is reached cleanly depends on where the met4 tracks fall within it. The met4
+tracks therefore lie 0.58 um inside every macro's west edge, and so 0.12 um
+inside its east edge, since the macro is 416.54 um wide. Each column stands
+on a whole number of met4 pitches for this. One macro routed alone with this
+offset kept 0 to 4 violations at its pins in each orientation, against 130 to
+141 with the tracks half a pitch off its edges as in run r47 (run r48).
 
 The band holds the lanes, the request stage, push compaction with the
 pending-mark tables, the moment accumulator and the queue logic in its middle,

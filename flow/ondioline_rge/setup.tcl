@@ -73,9 +73,9 @@ set clock_layers met3-met4
 # Put a met4 track 0.58 um inside each SRAM's west edge, and so 0.12 um inside its east edge
 # The side pins are met4 stubs 1.06 um deep across the layer's direction, which the router reaches
 # only from the side. With the tracks half a pitch off the edges, 893 violations stayed at those pins
-# after 16 passes (run r47). One rotated macro with its 141 pins routed alone kept 130 to 154
-# violations with half a pitch, and 0 to 4 with this offset in each of the four orientations. At
-# 0.56 and 0.60 um it kept 42 to 107 again (run r48).
+# after 16 passes (run r47). One rotated macro routed alone with its 141 pins kept 130 and 141
+# violations with half a pitch, 0 to 4 with this offset in each of the four orientations, and 154
+# and 48 at 0.56 and 0.60 um (run r48).
 set met4_track_offset 0.58
 set supply_layers {met4 met5}
 
