@@ -443,7 +443,14 @@ the sign-off that the bench let pass, and a rule that no case showed.
        most four seeds share a word of one tick, and a region closes no
        earlier than 8 cycles after its last claim, but with the seed list
        free the proof needs the invariant that no bank holds two marks in
-       the cycle after a region's last grant, which was not found
+       the cycle after a region's last grant. formal/r23 asserts it as
+       the two-mark lemma (specification, "Verification") in the
+       ``drained`` task, and two covers look for the states that it
+       excludes. PDR left the lemma undecided after 60 minutes. Two marks
+       in the cycle after a grant were reached at cycle 20 in a probe with
+       assumptions, but with cells still waiting, and no close after a
+       grant that left two marks was reached within 29 cycles. The lemma
+       is therefore neither proven nor refuted
      - ``make mutant-r23``, which fails (the run passes on the mutant), and
        the same target given a patch without any window hold, which the
        run catches. ``make bmc-r23`` (bounded, passes) and
@@ -454,6 +461,8 @@ the sign-off that the bench let pass, and a rule that no case showed.
        on tests/cases/r23_close_early.patch. ``make sim-r23`` asserts the
        window hold in the twelve runs of the whole block (no violation) and
        fails it in 11 of them on tests/cases/r23_ingest_first.patch.
+       The ``two_marks`` cover task (neither cover within 20 cycles) and
+       the ``drained`` task (undecided), which have no make target.
        Probes outside the repository: no closed
        region with a mark pending in the twelve runs or in 350 random
        cases, and the mutant's records and ``STALLS`` equal to the RTL's in

@@ -1211,6 +1211,83 @@ that no table holds two marks at a region's last grant, and none was found.
 A bound on the checks would need the ingest's order of seeds and the seed
 list's contents in the checked part.
 
+In the cycle after a grant that leaves the request buffer empty, no mark is
+held. No request is left to want a mark's word, and a seed check would have
+had to be issued in the cycle of the grant, when the region was not idle. A
+table that holds at most one mark in the cycle after a region's last grant is
+therefore empty one cycle later. No mark enters after that, because a claim
+after the last grant would leave a cell to be granted, or find the queue full
+of cells still to be granted. The window hold thus follows from a two-mark
+lemma: no table holds two marks in the cycle after a region's last grant.
+
+formal/r23 states the lemma in a form that needs no knowledge of later
+grants. While a region is active and the request buffer, the queue, the push
+FIFO and READ are all empty, every table must be empty (``R23_DRAINED``,
+asserted by the ``drained`` task only). From two cycles after a region's last
+grant up to its close, this fails exactly when a table held two marks in the
+cycle after that grant. Two cover statements (``R23_TWO_MARKS``) look for the
+states that the lemma excludes: a table with two marks in the cycle after any
+grant, and a close whose last grant left a table with two marks in the next
+cycle. You run either task from formal/r23 with ``sby -f -d
+../../build/formal/r23_NAME r23.sby NAME``. Neither has a make target.
+
+.. list-table:: Two-mark lemma runs
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``two_marks`` task, cover mode, ``smtbmc`` with yices, depth 20
+     - Neither cover reached within 20 cycles, in about 20 s. In a run of
+       depth 32 the 21st cycle was unfinished after 10 minutes, and it was
+       stopped
+   * - The close cover as an assertion, ``abc bmc3``, depth 40, stopped
+       after 40 minutes
+     - Not reached within 29 cycles. The 29th cycle alone took 16 minutes
+   * - The first cover as an assertion, ``abc bmc3``, with the configuration,
+       the ingest's outputs, the classifier and the moment FIFO room fixed by
+       assumptions
+     - Reached at cycle 20, in 22 s
+   * - The first cover limited to grants that leave the request buffer, the
+       queue and the push FIFO empty, with the same assumptions and the reset
+       synchronizer bypassed, which starts the core six cycles earlier,
+       ``abc bmc3``, stopped after 33 minutes
+     - Not reached within 21 cycles, or 27 with the normal reset. The 21st
+       cycle alone took 20 minutes
+   * - ``drained`` task, ``abc pdr`` on the lemma and the 20 auxiliary
+       invariants, stopped by a time limit after 60 minutes
+     - Undecided. The 20 auxiliary assertions were proven within the first
+       minute, and the lemma was still open at frame 12
+
+The three runs other than the two tasks were probes on a copy of formal/r23
+with the covers turned into assertions, which is not kept in the repository.
+Assumptions only remove behaviour, so a state that the probes reach is
+reachable without them, while a state that they miss may still be reachable
+in the checked part.
+
+In the trace of the reached cover, the region's seed lies at the left edge of
+its word, so the seed cell is requested twice, for its own word and for the
+word on its left. The two PUSH cycles put a mark of each word into the seed's
+bank. A seed check on the seed's word holds the first mark for one cycle, and
+the two cells claimed in that word hold it in the next cycle, in which both
+are granted. In the cycle after that grant the table holds both marks. The
+cell of the second mark has just entered the request buffer, so the grant is
+not the region's last, and the first mark is written in the same cycle.
+The trace was not checked against the whole block, because it does not lead
+to a violation.
+
+For two marks to remain after the last grant, the first mark must be held in
+the last grant's cycle by a request granted then. The cell of the second mark
+needs the same bank at another word, so it was granted earlier. In that
+earlier cycle the first mark was still in the table. Unless another mark
+waited ahead of it, a request that was not granted held it then, and such a
+request lies behind the second mark's cell in the request buffer, because
+grants take the oldest requests first. In that case the request stage leaves
+two marks only if a cell behind the second mark's cell wants the first mark's
+word, while the first mark is held in every cycle in which it is at the head
+of its table. Whether such a sequence, or one with more marks, can occur was
+shown neither by the runs nor by reasoning.
+
 By reasoning from the RTL, the whole block bounds these holds more tightly.
 Hits arrive sorted by tick and channel, so at most four seeds in a row share a
 word of one tick, and a seed check holds a mark for one cycle. A region also
@@ -1218,12 +1295,12 @@ closes no earlier than 8 cycles after the last PUSH that claimed a cell,
 because the moment accumulator is busy with that PUSH's record until then. A
 region could therefore close with a mark still waiting only if a table held
 two or more marks at the region's last grant and seed checks held the later
-ones through the cycles up to the close. Whether the request stage can leave
-two marks in one table at that point was not settled. A mark held in this way
-lies in a tick at or after the region's seed, never in the slot that the hold
-protects, although a mark of that slot can wait behind it in the same bank. A
-case that kills the mutant would also need the ingest to write that slot's
-word while the mark ahead is held. No such case was found.
+ones through the cycles up to the close. That is the two-mark lemma above,
+which is still open. A mark held in this way lies in a tick at or after the
+region's seed, never in the slot that the hold protects, although a mark of
+that slot can wait behind it in the same bank. A case that kills the mutant
+would also need the ingest to write that slot's word while the mark ahead is
+held. No such case was found.
 
 A probe with a wider monitor, which is not kept in the repository, ran the 12
 bench runs and 1495 random cases of dense seed-level clusters under varied

@@ -106,6 +106,34 @@ module r23_checks #(
   end
 `endif
 
+  // Look for a table with two marks in the cycle after a grant, and for a
+  // close whose last grant left one. read_any is high in the cycle after
+  // every grant, so the flag loaded there belongs to the last grant at the
+  // close.
+`ifdef R23_TWO_MARKS
+  logic [7:0] two_marks;
+  logic       two_marks_seen;
+
+  for (genvar b = 0; b < 8; b++) begin : g_two_marks
+    assign two_marks[b] = g_bank[b].u_ring_bank.count >= 3'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || u_seed_control.start_now) begin
+      two_marks_seen <= 1'b0;
+    end else if (u_growth_request.read_any) begin
+      two_marks_seen <= two_marks != 8'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checked) begin
+      cover (u_growth_request.read_any && two_marks != 8'd0);
+      cover (u_seed_control.close_now && two_marks_seen);
+    end
+  end
+`endif
+
   // Check that no lane register would change while the lane clock is off,
   // which makes the lanes on the free clock behave as on the gated one.
   always @(posedge clk) begin
@@ -144,6 +172,17 @@ module r23_checks #(
                 && u_frontier_queue.write_count == 3'd0);
         assert (u_push_compact.fifo_count == 3'd0 && !u_push_compact.count_valid);
       end
+
+      // Empty every table once the request buffer, the queue, the push FIFO
+      // and READ are empty. No mark is held in the cycle after a grant that
+      // empties the buffer, so this fails only where a table held two marks
+      // in that cycle. Not proven, so only the drained task asserts it.
+`ifdef R23_DRAINED
+      if (u_seed_control.region_active && u_growth_request.count == 4'd0 && u_frontier_queue.queue_idle
+          && u_push_compact.fifo_count == 3'd0 && !u_growth_request.read_any) begin
+        assert (u_seed_control.tables_empty);
+      end
+`endif
 
       // Keep the new seed in the buffer while its mark enters the table
       if (u_seed_control.start_mark_valid) begin

@@ -72,7 +72,7 @@ the power and IR drop are estimates.
 | 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r29 (bench) |
 | Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r29 (bench) |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r29 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset (30 in a run stopped after 40 minutes), PDR proves the auxiliary invariants, the window hold stays undecided under k-induction and PDR, and it holds in simulation of the twelve runs (`make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset (30 in a run stopped after 40 minutes), PDR proves the auxiliary invariants, the window hold stays undecided under k-induction and PDR, the two-mark lemma that would decide it is neither proven nor refuted (PDR undecided after 60 minutes, no close after a grant that left two marks in a table within 29 cycles), and it holds in simulation of the twelve runs (`make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, the `two_marks` and `drained` tasks of formal/r23/r23.sby |
 | Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r47 (floorplan) |
 | Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r47 (floorplan check) |
 | Band density | at most 65% | 25.7% placed | r47 (floorplan check) |
