@@ -662,11 +662,12 @@ are built to 0.22 ns.
 above the pin drives the trunk up the channel to the root at the band's south
 edge. The heads of the domains stand at the root: the three clock gates, a
 ``clkbuf_16`` for the core, and the APB clock mux, whose test input takes the
-core head's output. Each domain's taps are grouped into hubs of at most 16
-taps near each other. A driver at the root feeds each hub over relays, and
-the hub feeds one driver for each of its taps:
+core head's output. Each domain's taps are grouped into as few hubs of at
+most 16 taps near each other as fit, and taps on either side of the middle
+macro column's centre line never share a hub. A driver at the root feeds each
+hub over relays, and the hub feeds one driver for each of its taps:
 
-.. list-table:: Stages from the pin, with late delays at ss on the placement estimate of run r35, along the latest branch without delay cells
+.. list-table:: Stages from the pin, with late delays at ss on the placement estimate of run r50, along the latest branch without delay cells
    :header-rows: 1
    :widths: 16 22 30 16
 
@@ -685,57 +686,85 @@ the hub feeds one driver for each of its taps:
    * - Hub driver
      - ``clkbuf_16``
      - a grid of 20 columns at 8 um around the root, the run to its hub
-     - 0.47
+     - 0.53
    * - Hub
-     - ``clkbuf_16``
-     - in the band at the centre of its taps, up to 16 drivers
-     - 0.5
+     - ``clkinv_16``
+     - in the band on the way to its taps, up to 16 drivers
+     - 0.25
    * - Delay cells
      - ``clkbuf_4``, ``clkdlybuf4s18_2``, ``_s25_2`` or ``_s50_2``
-     - root, only on early branches
-     - 0 to 1.3
+     - at the driver, only on early branches
+     - 0 to 1.04
    * - Driver
      - ``clkbuf_16``
      - a grid of 20 columns at 8 um around its hub, the run to its tap
-     - 0.54
+     - 0.41
    * - Relays
-     - ``clkbuf_16``
+     - ``clkinv_16`` in pairs, with a ``clkbuf_16`` ahead of them where the
+       number is odd
      - evenly along a run from the root to a hub or from a hub to a tap, on
        the straight line within the band and then along the channel, as many
-       as keep each segment within 850 um
-     - 0.54
+       as keep each segment within 850 um, counting 100 um more for a run
+       that ends at an inverter
+     - 0.44 (one ``clkbuf_16``)
    * - Tap
-     - ``clkbuf_16``
+     - ``clkinv_16`` (``clkbuf_16`` behind the mux)
      - centre of up to 100 sinks within 200 um, or the SRAM clock pins
        within 100 um of each other
-     - 0.48
+     - 0.21
    * - Leaf
      - ``clkbuf_4`` to ``clkbuf_16``
-     - up to 16 sinks within 50 um (register taps only)
-     - 0.36
+     - up to 16 sinks (register taps only)
+     - 0.34
 
 A ``clkbuf_16`` keeps its edge near 0.3 ns at ss over about 850 um of clock
-wire. The farthest taps lie about 2.2 mm from the root (the classifier at the
-east end) and the farthest SRAM clock pins, the ``clk1`` pins at the far ends
-of the channels, about 2.7 mm. The first version of the tree gave every tap
-a branch of its own from the root, each with a driver there and the same
-number of relays. The 97 branches to taps west of the band's middle column
+wire. The farthest register taps lie about 2.1 mm from the root (the north
+end of channel 0) and the farthest SRAM clock pins, the ``clk1`` pins at the
+far ends of the channels, about 2.8 mm. The first version of the tree gave
+every tap a branch of its own from the root, each with a driver there and the
+same number of relays. The 97 branches to taps west of the band's middle column
 crossed it, on met3 and met4 where the band is shortest of
 horizontal tracks, and global routing overflowed there (2,097 gcells in run
 r42). With hubs, 23 runs leave the root, and on the same placement the
-overflow fell to 250 gcells (run r46). Before balancing, the latest branch
-is clocked 4.11 ns after the pin edge (run r46, placement estimate), about as
-late as with a branch for each tap, so the 3.5 ns limit is still not met. The
-head, the hub driver, the tap and the leaf cover almost no distance.
+overflow fell to 250 gcells (run r46).
 
-Branches to taps near the root run ahead of the far ones, by up to 1.5 ns.
+Each hub then stood at the centre of its taps. Before balancing, the latest
+branch was clocked 4.11 ns after the pin edge (run r47, placement estimate).
+It ran 1,789 um from the root over two relays to a hub in the north-west of
+the band, which the taps at the north end of channel 0 had drawn there, and
+then 513 um back to its tap, so about 1,100 um of its run was detour. A hub
+now stands on the straight way from its driver to the corner of its taps' box
+nearest the root, so that every tap lies straight beyond it. A hub more than
+one segment from the root is pulled back to the end of its last whole
+segment, which leaves its farthest tap the fewest segments. Grouped across the
+middle column, the hubs near the root sent 31 tap feed nets over its centre
+line. Grouped apart, 22 clock nets cross it against 30 in run r47 (run r50, on
+the clock stage's database): six hub feeds, ten leaf nets of taps on the line,
+two tap feeds and a few nets at a hub beside it, and the ``pclk`` trunk.
+
+The hubs, the taps and the paired relays are ``clkinv_16``. An inverter lacks
+the buffer's first stage and is about 0.15 ns faster at ss. Every branch
+passes exactly one hub and one tap, and the inverting relays of a run come in
+pairs, so every sink keeps the pin's polarity. Behind the mux there is no hub,
+so the APB taps are buffers. An inverter's input loads its run 31 fF more
+than a ``clkbuf_16``'s, which is why a run that ends at one counts 100 um
+longer. That keeps the slew at ss within 0.33 ns on the placement estimate
+(0.32 ns in run r50). The lane gate drove eight hub drivers in run r47, and
+its output slewed 0.40 ns at ss. With the fewest hubs it drives five. Before
+balancing, the latest branch is now clocked 3.29 ns after the pin edge (run
+r50).
+
+Branches to taps near the root run ahead of the far ones, by up to 1.1 ns.
 The clock script times every branch's latest sink at ss on the placement
-estimate, and puts delay cells at the root ahead of the driver of each early
-branch until it is within 0.1 ns of the latest branch. The APB branches are
-balanced the same way with ``test_mode`` at 1, so that ``clk`` reaches them
-through the mux. The skew is then the branches' remaining spread, the spread
-inside each tap's leaf tree, and the derates' share on the unshared part of
-the branches, about 0.17 ns for each ns of unshared delay. No useful skew is
+estimate, and puts delay cells ahead of the driver of each early branch until
+it is within 0.1 ns of the latest branch. A delay cell never exceeds the
+branch's remaining lead, taking for each kind of cell its median delay among
+those placed in run r50, since every padded branch could otherwise end up
+later than the latest branch itself. The APB branches are balanced the same
+way with ``test_mode`` at 1, so that ``clk`` reaches them through the mux.
+The skew is then the branches' remaining spread, the spread inside each tap's
+leaf tree, and the derates' share on the unshared part of the branches, about
+0.17 ns for each ns of unshared delay. No useful skew is
 reserved for any path.
 
 The clock script of the flow builds this by query, so that it follows the
@@ -753,12 +782,17 @@ placement:
 #. The tree builder builds only the leaf trees under the register taps.
    Where its root buffer under a tap drives a level of buffers, the script
    removes it, since the tap already stands where the builder puts its root.
+   The builder does not hold to its cluster size of 16 under these taps and
+   left 28 leaf buffers with 17 to 21 loads (runs r47 and r50). The script
+   therefore splits every leaf net of more than 16 sinks across its longer
+   side, with a copy of the leaf buffer at the centre of each part, after the
+   SRAM clock pins have joined the leaf nets.
 #. The gates' test enables (``SCE``) leave the ``scan_en`` tree that repair
    builds for the scan flip-flops, and a ``buf_8`` 24 um above the
    ``scan_en`` pin drives them over a net of their own. The gates sample
    their enables about 3 ns ahead of the registers, and at the end of that
    tree the ingest gate's enable missed setup by 1.23 ns (run r39).
-#. Up to six rounds add or remove delay cells at the root, as above.
+#. Up to six rounds add or remove delay cells ahead of the drivers, as above.
 #. Hold repair in the clock stage runs again with ``test_mode`` free, so that
    ``clk`` reaches the APB registers through the mux and the chain paths into
    them are repaired as in shift.
@@ -768,8 +802,8 @@ placement:
    relieve overflow (run r37), so the detailed router follows guides that
    were made without it, and part of the trunk lands off met3 and met4.
 
-The tree on the placed database of run r35, at the clock stage with
-parasitics estimated from placement (scripts/clock_report.tcl):
+The tree built on the placed database of run r47 by the clock stage of run
+r50, with parasitics estimated from placement (scripts/clock_report.tcl):
 
 .. list-table::
    :header-rows: 1
@@ -779,17 +813,20 @@ parasitics estimated from placement (scripts/clock_report.tcl):
      - Skew (ns)
      - Slew (ns)
    * - ss, func and shift
-     - 4.280
-     - 0.529
-     - 0.334
+     - 3.268
+     - 0.293
+     - 0.321
    * - tt, func and shift
-     - 2.460
-     - 0.337
-     - 0.206
+     - 1.912
+     - 0.225
+     - 0.216
    * - ff, func and shift
-     - 1.705
-     - 0.260
-     - 0.159
+     - 1.346
+     - 0.197
+     - 0.168
+
+The same stage with the previous clock script gave 4.181 ns, 0.293 ns and
+0.396 ns at ss (run r50). Neither tree has been routed or extracted.
 
 Scan
 ~~~~

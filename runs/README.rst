@@ -489,6 +489,8 @@ Records of the runs that decided something:
 - r42_blocked_channels_and_hubs.rst: channels 2 and 3 blocked above a strip for the pins' buffers, the crossing report's track count, unit regions, the gates' test enable and the clock tree with hubs (r42 to r46)
 - r47_hub_tree_whole_run.rst: the whole run with clock hubs, its detailed route stopped by the SRAM pins, the ECO stage stopped in its reroute, and the first sign-off of the new outline
 - r48_sram_pin_access.rst: the SRAMs' side pins against the met4 tracks, two guards that failed, and the sweep of one macro routed alone that chose the tracks' offset
+- r49_aligned_macros_whole_run.rst: the whole run with the macros aligned to the met4 tracks and the gcells, its sign-off, and the ECO stage stopped twice
+- r50_clock_tree_stage.rst: the clock tree rebuilt with hubs on the way to their taps, inverters and split leaf nets, judged at the clock stage only
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the

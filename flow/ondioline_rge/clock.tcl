@@ -7,6 +7,7 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set core_head sky130_fd_sc_hd__clkbuf_16
 set head_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
+set turn_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tap_least_sinks 16
 set tap_most_sinks 100
@@ -14,11 +15,13 @@ set tap_span 200
 set hub_fanout 16
 set macro_group 100
 set relay_reach 850
+set inverter_load 100
 set driver_columns 20
 set driver_pitch 8
 set macro_reach 150
 set balance_rounds 6
 set balance_step 0.1
+set leaf_fanout 16
 
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -37,7 +40,9 @@ proc add_buffer {name master x y input output} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    set pin [$inst findITerm X]
+    if {$pin eq "NULL"} { set pin [$inst findITerm Y] }
+    $pin connect $output
     return $inst
 }
 
@@ -46,8 +51,10 @@ proc add_buffer {name master x y input output} {
 # relays lie on the straight line to the far end, so that the branches fan out from the root
 # instead of sharing one row of gcells. A far end in a channel is reached through the band and
 # then straight along the channel.
+# The relays are clkinv_16 in pairs, which leaves the run's polarity alone. Of an odd number the
+# first is a clkbuf_16, so that only one segment of a run is driven by a buffer into an inverter.
 proc add_relays {name net x0 y0 x1 y1 relays} {
-    global trunk_buffer band_y0 band_y1
+    global trunk_buffer turn_inverter band_y0 band_y1
     set edge [expr {max($band_y0, min($band_y1, $y1))}]
     set slant [expr {max(1, abs($x1 - $x0) + abs($edge - $y0))}]
     set cells {}
@@ -61,7 +68,8 @@ proc add_relays {name net x0 y0 x1 y1 relays} {
             set y [expr {$edge + ($y1 > $edge ? 1 : -1) * ($along - $slant)}]
         }
         set next [add_net ${name}_relay$relay]
-        lappend cells [add_buffer ${name}_relay$relay $trunk_buffer $x $y $net $next]
+        set master [expr {$relays % 2 && $relay == 1 ? $trunk_buffer : $turn_inverter}]
+        lappend cells [add_buffer ${name}_relay$relay $master $x $y $net $next]
         set net $next
     }
     return [list $net $cells]
@@ -332,26 +340,41 @@ foreach {domain head_net} $domains {
 
 # Count the relays that a run of clock wire needs
 # A run from the root, or from a hub, runs along the band and then across it or along a channel.
+# Most runs end at a clkinv_16, whose input is 31 fF heavier than a clkbuf_16's. Counting
+# inverter_load of extra wire for it keeps the slew at that end within 0.33 ns at ss (0.32 ns in
+# run r50). Counting 150 um brought the slew only to 0.31 ns and the latest sink 0.09 ns later.
 proc run_length {x0 y0 x1 y1} {
     global dbu
     return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
 }
 
 proc relays_for {x0 y0 x1 y1} {
-    global relay_reach
-    return [expr {max(0, int(ceil([run_length $x0 $y0 $x1 $y1] / $relay_reach)) - 1)}]
+    global relay_reach inverter_load
+    return [expr {max(0, int(ceil(([run_length $x0 $y0 $x1 $y1] + $inverter_load) / $relay_reach)) - 1)}]
 }
 
-# Group a domain's taps into hubs of at most hub_fanout taps
-# Each group is cut in halves across its longer side until it fits, so that a hub serves the taps
-# around it and only one net for each hub leaves the root.
+# Group a domain's taps into as few hubs of at most hub_fanout taps as fit
+# The taps on either side of the middle macro column's centre line are grouped apart, and each
+# group is cut across its longer side in proportion to the hubs that its parts need, so that a hub
+# serves the taps around it and most tap feeds stay on their side of the column. With groups across
+# the line, 31 tap feed nets crossed it (run r50), against 10 with the hubs at the centres of
+# their taps (run r47). The fewest hubs keep the load on a clock gate low (eight hub drivers gave
+# the lane gate 0.40 ns of slew in run r47).
+set middle_x [expr {[tcl::mathop::+ {*}[lindex $columns [expr {[llength $columns] / 2}]]] / 2}]
+
 proc hub_groups {taps} {
-    global hub_fanout
+    global hub_fanout middle_x
     set done {}
-    set pending [list $taps]
+    set west {}
+    set east {}
+    foreach tap $taps {
+        if {[lindex $tap 1] < $middle_x} { lappend west $tap } else { lappend east $tap }
+    }
+    set pending [lsearch -all -inline -not [list $west $east] {}]
     while {[llength $pending]} {
         set pending [lassign $pending group]
-        if {[llength $group] <= $hub_fanout} {
+        set hubs [expr {int(ceil([llength $group] / double($hub_fanout)))}]
+        if {$hubs <= 1} {
             lappend done $group
             continue
         }
@@ -360,19 +383,43 @@ proc hub_groups {taps} {
         set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set group [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $group]
-        set half [expr {[llength $group] / 2}]
-        lappend pending [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+        set cut [expr {int(round([llength $group] * ($hubs / 2) / double($hubs)))}]
+        lappend pending [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]
     }
     return $done
 }
 
+# Place a hub on the way from its driver to the corner of its taps' box nearest the driver
+# Every tap then lies straight beyond the hub, so that no branch doubles back. A hub more than one
+# segment away is pulled back to the end of its last whole segment, which spares the farthest tap
+# a relay (the hub at the centre of its taps gave the latest branch of run r47 two relays and
+# 1,100 um of detour).
+proc hub_place {group x0 y0} {
+    global band_y0 band_y1 dbu relay_reach inverter_load
+    set xs [lmap tap $group {lindex $tap 1}]
+    set ys [lmap tap $group {lindex $tap 2}]
+    set low [expr {$band_y0 + 30 * $dbu}]
+    set high [expr {$band_y1 - 30 * $dbu}]
+    set x1 [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $x0))}]
+    set y_min [expr {max($low, min($high, [tcl::mathfunc::min {*}$ys]))}]
+    set y_max [expr {max($low, min($high, [tcl::mathfunc::max {*}$ys]))}]
+    set y1 [expr {max($y_min, min($y_max, $y0))}]
+    set length [run_length $x0 $y0 $x1 $y1]
+    set segments [expr {[relays_for $x0 $y0 $x1 $y1] + 1}]
+    if {$segments == 1} { return [list $x1 $y1] }
+    set along [expr {(($segments - 1) * $relay_reach - $inverter_load - 1) / $length}]
+    return [list [expr {$x0 + ($x1 - $x0) * $along}] [expr {$y0 + ($y1 - $y0) * $along}]]
+}
+
 # Build each domain: head, hubs, one driver a tap, relays and taps
-# A hub stands in the band at the centre of its taps and is fed from a driver at the root over
-# relays, so that a few nets leave the root for each domain instead of one for each tap (97 of
-# those crossed the band's middle column in run r42). The drivers stand on
-# a grid of driver_pitch around the root or their hub, so that the branches leave it through
-# different gcells. The mux drives its tap drivers itself at the root, where the other domains
-# have their hub drivers.
+# A hub stands in the band near its taps and is fed from a driver at the root over relays, so
+# that a few nets leave the root for each domain instead of one for each tap (97 of those crossed
+# the band's middle column in run r42). The drivers stand on a grid of driver_pitch around the root
+# or their hub, so that the branches leave it through different gcells. The mux drives its tap
+# drivers itself at the root, where the other domains have their hub drivers.
+# Hubs and taps are inverters, which save the buffer's first stage (about 0.15 ns each at ss), and
+# every branch passes exactly two of them. Behind the mux there is no hub, so the APB taps stay
+# buffers.
 set tap_nets {}
 set core_taps {}
 set branches {}
@@ -387,19 +434,16 @@ dict for {domain taps} $domain_taps {
         set hubs {}
         set index 0
         foreach group [hub_groups $taps] {
-            set sum_x [tcl::mathop::+ {*}[lmap tap $group {lindex $tap 1}]]
-            set sum_y [tcl::mathop::+ {*}[lmap tap $group {lindex $tap 2}]]
-            set hub_x [expr {$sum_x / [llength $group]}]
-            set hub_y [expr {max($band_y0 + 30 * $dbu, min($band_y1 - 30 * $dbu, $sum_y / [llength $group]))}]
             set driver_x [expr {$root_x + (($root_drivers % $driver_columns) - $driver_columns / 2) * $driver_pitch * $dbu}]
             set driver_y [expr {$root_y + ($root_drivers / $driver_columns) * $driver_pitch * $dbu}]
             incr root_drivers
+            lassign [hub_place $group $driver_x $driver_y] hub_x hub_y
             set feed [add_net clock_${domain}_hubfeed$index]
             add_buffer clock_${domain}_hubdriver$index $head_buffer $driver_x $driver_y $head_net $feed
             set relays [relays_for $driver_x $driver_y $hub_x $hub_y]
             lassign [add_relays clock_${domain}_hubfeed$index $feed $driver_x $driver_y $hub_x $hub_y $relays] feed cells
             set hub_net [add_net clock_${domain}_hub$index]
-            add_buffer clock_${domain}_hub$index $head_buffer $hub_x $hub_y $feed $hub_net
+            add_buffer clock_${domain}_hub$index $turn_inverter $hub_x $hub_y $feed $hub_net
             puts [format "clock: %s hub %d, %d taps at %.0f %.0f um, %.0f um from the root over %d relays" $domain $index \
                 [llength $group] [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}] [run_length $driver_x $driver_y $hub_x $hub_y] $relays]
             lappend hubs [list $hub_net $hub_x $hub_y $group]
@@ -426,7 +470,7 @@ dict for {domain taps} $domain_taps {
                 lappend branches [list $driver {*}$cells]
             }
             set tap_net [add_net clock_${domain}_$region]
-            add_buffer clock_${domain}_tap_$region $tap_buffer $x $y $feed $tap_net
+            add_buffer clock_${domain}_tap_$region [expr {$domain eq $mux_domain ? $tap_buffer : $turn_inverter}] $x $y $feed $tap_net
             set members [dict get $groups $region]
             foreach member $members {
                 set pin [lindex $member 0]
@@ -465,14 +509,15 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
 # Build the leaf trees under the taps
-# Clusters of 16 sinks within 50 um keep the leaf nets short enough for 0.22 ns of slew at the
-# slow corner, and the leaf buffers within the fanout limit of 16 (clusters of 20 gave 28 leaf
-# buffers a fanout of 20 or 21 in run r47). The trunk's rule is assigned after timing repair, since repair's router estimate
-# fails on nets with a non-default rule.
+# Under these taps the tree builder makes one level of leaf buffers and does not hold to the
+# cluster size, so 28 leaf buffers had more than 16 loads with clusters of 16 (run r50) as with
+# clusters of 20 (run r47). The leaf nets are split further below. Dummy loads are left out, since
+# they count against the fanout limit as well. The trunk's rule is assigned after timing repair,
+# since repair's router estimate fails on nets with a non-default rule.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $tap_buffer -buf_list $leaf_buffers \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50 \
-    -apply_ndr none
+    -apply_ndr none -dont_use_dummy_load
 
 # Take out the tree builder's root buffer under each tap
 # The tap already stands where the tree builder puts its root, so that buffer only adds a stage
@@ -540,20 +585,68 @@ foreach pin $macro_clocks {
         [$net getName] [expr {$nearest / double($dbu)}]]
 }
 
-# Balance the branches with delay cells at the root
+# Split every leaf net of more than leaf_fanout sinks across its longer side
+# Each part gets a copy of the leaf buffer at its centre, fed from the same net. The SRAM clock
+# pins have joined the leaf nets by now, so they are counted too.
+set leaves {}
+foreach name $tap_nets { lappend leaves {*}[leaf_drivers [$block findNet $name]] }
+set splits 0
+foreach leaf [lsort -unique -index 0 $leaves] {
+    set net [lindex $leaf 0]
+    set driver ""
+    set members {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        } else {
+            lassign [centre [$pin getBBox]] x y
+            lappend members [list $pin $x $y]
+        }
+    }
+    set parts [expr {int(ceil([llength $members] / double($leaf_fanout)))}]
+    if {$parts < 2} continue
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set members [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $members]
+    set size [expr {int(ceil([llength $members] / double($parts)))}]
+    set input [[$driver findITerm A] getNet]
+    for {set part 1} {$part < $parts} {incr part} {
+        set piece [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set sum_x [tcl::mathop::+ {*}[lmap member $piece {lindex $member 1}]]
+        set sum_y [tcl::mathop::+ {*}[lmap member $piece {lindex $member 2}]]
+        set part_net [add_net [$net getName]_part$part]
+        add_buffer [$driver getName]_part$part [[$driver getMaster] getName] \
+            [expr {$sum_x / [llength $piece]}] [expr {$sum_y / [llength $piece]}] $input $part_net
+        foreach member $piece {
+            set pin [lindex $member 0]
+            $pin disconnect
+            $pin connect $part_net
+        }
+        incr splits
+    }
+}
+puts "clock: split leaf nets over $leaf_fanout sinks with $splits more leaf buffers"
+
+# Balance the branches with delay cells ahead of their drivers
 # Branches to taps near the root have short nets and run ahead of the far ones. Each round times
 # every branch's latest sink against the latest branch before balancing, and puts a delay cell
 # ahead of the driver of each early branch, the one whose delay at ss comes nearest the branch's
-# lead without passing it by more than balance_step. A branch that a round makes late loses its
-# last delay cell. The cells stand at the root and drive only the next one, so their delays are
-# close to the Liberty's at light load.
+# lead without passing it. A cell allowed to pass the lead by balance_step left padded branches up
+# to that much later than the target (run r50), and the insertion delay has less margin than the
+# skew. A branch that a round makes late by more than balance_step loses its last delay cell. The
+# cells stand at their driver and drive only the next one, so their delays are close to the
+# Liberty's at light load.
 proc latest_under {net} {
     set latest 0.0
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
-        if {[regexp {clkbuf|clkdlybuf} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm X] getNet]
+        if {[regexp {clkbuf|clkdlybuf|clkinv} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm Y] }
+            set output [$output getNet]
             if {$output ne "NULL"} { set latest [expr {max($latest, [latest_under $output])}] }
         } else {
             set arrival [get_property [sta::find_pin [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
@@ -563,8 +656,11 @@ proc latest_under {net} {
     return $latest
 }
 
+# Take each delay cell's median delay at ss among the placed delay cells of run r50
+# The clkdlybuf4s50_2 was reckoned at 0.97 ns before and took 1.02 to 1.04 ns, which put the
+# latest sink 0.08 ns after the latest branch without delay cells.
 set delay_cells {
-    sky130_fd_sc_hd__clkbuf_4 0.29 sky130_fd_sc_hd__clkdlybuf4s18_2 0.41 sky130_fd_sc_hd__clkdlybuf4s25_2 0.57 sky130_fd_sc_hd__clkdlybuf4s50_2 0.97
+    sky130_fd_sc_hd__clkbuf_4 0.28 sky130_fd_sc_hd__clkdlybuf4s18_2 0.41 sky130_fd_sc_hd__clkdlybuf4s25_2 0.58 sky130_fd_sc_hd__clkdlybuf4s50_2 1.03
 }
 set padded 0
 
@@ -602,7 +698,7 @@ proc balance {name branches target} {
             if {$round == $balance_rounds || $lead <= $balance_step} continue
             set choice ""
             dict for {master delay} $delay_cells {
-                if {$delay <= $lead + $balance_step} { set choice $master }
+                if {$delay <= $lead} { set choice $master }
             }
             if {$choice eq ""} continue
             set net [add_net clock_pad$padded]
