@@ -401,14 +401,16 @@ the sign-off that the bench let pass, and a rule that no case showed.
        still overflowed.
      - High
      - 46% now counts the synthesized cells and the macros over the core
-       (3289 x 2193 um, die 3348.80 x 2230.40 um), with two macro rows on
-       the north and south edges, a band of 826 um and each unit placed
+       (3289.1 x 2198.1 um with the rows aligned to the gcells, die 3348.80
+       x 2238.56 um), with two macro rows on the north and south edges, a
+       band of 832 um and each unit placed
        compact in its middle. The floorplan check counts the new way and
        fails the old outline (``make test-floorplan-check``).
      - Crossing report at global placement and global routing (runs r30 to
-       r33 and r39), the floorplan check, and run r39's global route (2,541
-       gcells over, against 251,262). Open: r39's detailed routing left
-       14,501 violations after six passes
+       r33, r39 and r49), the floorplan check, and the whole sign-off of run
+       r49 (205 gcells over at global routing, against 251,262 on the old
+       outline). Open: r49's detailed routing left 267 violations, nearly all
+       at the SRAMs' long sides
    * - C-7
      - The directed test of R2-3 does not show its fault. Seed control
        without the pending-mark term of the window hold (``hold_valid`` set
@@ -525,9 +527,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
        to 0.22 ns. The specification budgets insertion stage by stage. The
        insertion is still over its limit (open, see the clock tree
        section of the specification).
-     - Clock report on the placement estimate (runs r34 and r35: 4.28 ns
-       at ss). The routed tree has not been measured, since run r39 stopped
-       in detailed routing
+     - Clock report on the extracted routed tree (run r49: 4.25 ns at ss,
+       open) and on the clock stage's estimate of the rebuilt tree (run r50:
+       3.27 ns at ss, not yet routed)
    * - N-2
      - A ``clk`` pin in the middle of the die faces a macro, so the port net
        runs at least 230 um in the margin and the outside ``buf_2`` gives
@@ -536,9 +538,9 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - ``clk`` stands in the middle of channel 3's south mouth, beside the
        queue column and nearest the middle of the logic, and the port buffer
        12 um above it.
-     - The floorplan check's ``clock_pin`` item (CI on 6193fdc, which is run
-       r39's floorplan). The port buffer's slew has not been measured on a
-       routed tree
+     - The floorplan check's ``clock_pin`` item (CI, and run r49), and the
+       sign-off's clock-pin slew at tt on the routed tree (run r49: 99.7 ps at
+       most). The port buffer's own slew was not read out
    * - N-3
      - A useful-skew reserve for the bank read spends skew that the derates
        on the long unshared branches to the macro clock pins already take.
@@ -546,9 +548,10 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - No useful skew. The branches are balanced to one latest arrival, the
        SRAM branches included. If the bank read stays short of its half
        cycle, the byte compares move into PUSH.
-     - Clock report's skew on the placement estimate (run r35: 0.53 ns at
-       ss). Setup of the bank read at ss has not been measured on a routed
-       block of the new outline
+     - Clock report's skew on the extracted routed tree (run r49: 0.58 ns at
+       ss). Run r49's five worst setup paths at ss run from push compaction
+       into the request stage, and the bank read's own slack was not read
+       out
    * - N-4
      - The shared ``dout1`` channels overflow at their mouths (about 300
        nets against about 152 at 70% of a 100 um mouth), which a line along
@@ -559,10 +562,12 @@ the sign-off that the bench let pass, and a rule that no case showed.
        pin sides, 150 um. Channel 3's south mouth still carried more than
        its derated tracks at global routing in run r39 (112% by the report's
        first count, 123% by the corrected one), with the clock trunk and the
-       reset and scan pins in it (open). At 100 um, channel 2's south mouth carried 87% of
-       its derated tracks at global placement (run r30), and channel 3's 99%
-       at global routing (run r31).
-     - Crossing report per mouth (runs r30 to r33 and r39)
+       reset and scan pins in it. With channels 2 and 3 blocked and the
+       clock hubs, it carried 48% in run r49, and no mouth more than 63%. At
+       100 um, channel 2's south mouth carried 87% of its derated tracks at
+       global placement (run r30), and channel 3's 99% at global routing (run
+       r31).
+     - Crossing report per mouth (runs r30 to r33, r39 and r49)
    * - N-5
      - PUSH carried two legs of wire when the flags were registered beside
        pins up to 530 um into the channel and the marks went back to a table
@@ -571,5 +576,6 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - The pending-mark tables stay with push compaction in the band, and
        the flow moves each bank's flag and charge registers to its channel's
        band end, 15 um inside the mouth.
-     - Setup at ss on the PUSH group, not yet measured on a routed block of
-       the new outline (run r39 stopped in detailed routing)
+     - Setup at ss on the routed block (run r49): the worst paths, -2.42 ns,
+       start in push compaction's FIFO and end in the request stage's cell
+       registers (open)

@@ -3,7 +3,7 @@ Integration guide
 
 ``ondioline_rge`` is one flat hardened block for the chip's sky130 layout. It
 holds ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 75,000 cells
-of ``sky130_fd_sc_hd`` in an outline of 3348.80 x 2230.40 um (run r39). You
+of ``sky130_fd_sc_hd`` in an outline of 3348.80 x 2238.56 um (run r49). You
 place it as a macro from its LEF abstract, time it from its Liberty models or
 flat from its netlist and SPEF, and join its supply pins to the chip's grid.
 The ports, registers and resets are defined in "Ports and registers", and the
@@ -12,11 +12,13 @@ floorplan, clock tree and scan chains in the specification.
 **The block is not signed off.** Release 1.0 is commit 3767064, with an
 outline of 2469.28 x 1642.88 um, and its hand-off views were built in run r18.
 From commit 4da1b8c the core is sized at 46% of the synthesized cells and the
-macros together, which gives the outline above, and run r39 took the block
-through the whole flow and the sign-off again (runs/r39_whole_run.rst).
-``make handoff`` has not been run on the new outline. The outline, the pins,
-the clock entry, the clock tree and the supplies on this page come from run
-r39. The sections on scan, on timing at the ports, on the abstract and on the
+macros together, and from cc8dc01 the macros are aligned to the met4 tracks
+and the router's gcells, which gives the outline above. Run r49 took the
+block through the whole flow and the sign-off again
+(runs/r49_aligned_macros_whole_run.rst). ``make handoff`` has not been run on
+the new outline. The outline, the pins and the supplies on this page come
+from run r49, and the clock entry and the clock tree from run r39, whose
+clock pin and port buffer r49 kept. The sections on scan, on timing at the ports, on the abstract and on the
 views still give the figures of release 1.0 (run r18), each marked with its
 run, because no view of the new outline has been built.
 
@@ -79,8 +81,9 @@ register, clock gate and macro clock pin as a sink:
 
 The targets are at most 3.5 ns of insertion delay, 0.6 ns of skew and
 0.35 ns of slew at every pin of the tree. The estimate misses the insertion
-delay at ss, and meets the rest. The routed tree of the new outline has not
-been measured, since run r39 stopped in detailed routing. For release 1.0 (run
+delay at ss, and meets the rest. Routed and extracted in run r49, the tree
+measured 4.249 ns of insertion, 0.580 ns of skew and 0.384 ns of slew at ss,
+2.380, 0.311 and 0.238 ns at tt, and 1.588, 0.207 and 0.169 ns at ff. For release 1.0 (run
 r18) the routed tree measured 4.439 ns of insertion, 1.365 ns of skew and
 1.019 ns of slew at ss.
 
@@ -174,10 +177,11 @@ block's share. The drop of the chip's grid up to the block's pins comes on
 top of it, so your budget for the chip's grid must leave the block its 3%.
 
 The grid of the new outline has the same structure: met1 rails, met4 straps,
-four met5 straps across the 826 um band, a met5 strap over each row of macro
+four met5 straps across the 832 um band, a met5 strap over each row of macro
 supply bars, and the met5 and met4 ring whose sides are the supply pins. Its
-drop has not been analysed, since run r39 stopped in detailed routing. For
-release 1.0 (run r18, old outline) the static drop is 0.36% on ``VPWR``
+static drop in run r49 is 0.31% on ``VPWR`` (5.60 mV, at queue 0's macro)
+and 0.31% on ``VGND`` (5.51 mV, at bank 4's macro), with ideal supplies at
+the met5 pin shapes. For release 1.0 (run r18, old outline) the static drop is 0.36% on ``VPWR``
 (6.57 mV, at the macro of bank 1) and 0.32% on ``VGND`` (5.68 mV), with ideal supplies at the met5 pin
 shapes. The block draws 189.8 mW at tt on the workload test, and 124.5 mW of
 it is the estimate for the SRAM macros. Both figures rest on that estimate,
@@ -189,13 +193,13 @@ supply bars.
 Pins
 ----
 
-The outline is 3348.80 x 2230.40 um (runs r36 to r39, from commit 4da1b8c on),
-with the core 30 um in from the west and east edges and 20 um from the north
-and south edges. The signal pins sit on the outline, met3 on the west and east
+The outline is 3348.80 x 2238.56 um (run r49, from commit cc8dc01 on), with
+the core 29.9 um in from the west and east edges, 21.8 um from the south edge
+and 18.7 um from the north edge. The signal pins sit on the outline, met3 on the west and east
 edges and met2 on the south edge. The south pins are grouped over the four
 channels between the five macro columns, counted from the west. The north edge
 has no signal pin. The positions below are pin centres in the outline's
-coordinates, from the floorplan of run r39.
+coordinates, from the floorplan of run r49.
 
 .. list-table::
    :header-rows: 1
@@ -209,34 +213,34 @@ coordinates, from the floorplan of run r39.
    * - West
      - met3
      - 25
-     - y 1099.2 to 1131.9
+     - y 1103.3 to 1135.9
      - ``hit_valid``, ``hit_ready``, ``hit_channel[6:0]``, ``hit_tick[6:0]``,
        ``hit_charge[7:0]``, ``hit_last``
    * - East
      - met3
      - 98
-     - y 1048.9 to 1180.8
+     - y 1053.0 to 1184.9
      - ``rec_valid``, ``rec_ready``, ``rec_data[95:0]``
-   * - South, channel 1 (x 619.9 to 899.8)
+   * - South, channel 1 (x 622.6 to 902.5)
      - met2
      - 32
-     - x 624.5 to 894.9
+     - x 627.2 to 897.7
      - ``pwdata[31:0]``
-   * - South, channel 2 (x 1316.3 to 1466.5)
+   * - South, channel 2 (x 1319.1 to 1468.3)
      - met2
      - 17
-     - x 1320.9 to 1461.7
+     - x 1323.7 to 1463.5
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``
-   * - South, channel 3 (x 1883.0 to 2033.2)
+   * - South, channel 3 (x 1884.9 to 2034.1)
      - met2
      - 20
-     - ``clk`` at x 1958.45, the others x 1887.6 to 1904.2
+     - ``clk`` at x 1959.83, the others x 1889.5 to 1906.0
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
-   * - South, channel 4 (x 2449.7 to 2729.6)
+   * - South, channel 4 (x 2450.7 to 2731.5)
      - met2
      - 34
-     - x 2454.3 to 2484.7
+     - x 2455.3 to 2485.6
      - ``prdata[31:0]``, ``pready``, ``pslverr``
    * - All four
      - met5, met4
@@ -629,10 +633,12 @@ limit. Every other setting tightens the kit's.
 Limits the block does not meet
 ------------------------------
 
-The block is not signed off. On the new outline, run r39 stopped in detailed
-routing, with global routing at 2,541 gcells of overflow and setup at -2.47 ns
-on the global routes; signoff/pending lists every open item with its figure
-and cause, and runs/r39_whole_run.rst gives the run. The rest of this section
+The block is not signed off. On the new outline, the sign-off of run r49
+gives SIGNOFF OPEN, with routing, DRC, antennas, slack and electrical open:
+setup -2.42 ns at ss, hold -0.015 ns at ff on one scan path, 267 routing
+markers, 3 DRC markers, 259 antenna nets and 2,074 slew misses at ss.
+signoff/pending lists every open item with its figure and cause, and
+runs/r49_aligned_macros_whole_run.rst gives the run. The rest of this section
 is release 1.0's.
 
 The sign-off of run r18 ends with SIGNOFF OPEN.

@@ -6,16 +6,16 @@ ondioline_rge,bench_stall_cycles,0
 ondioline_rge,bench_stress_tick_cycles,202.24
 ondioline_rge,bench_tick_cycles,39.15
 ondioline_rge,bench_track25_cycles,71.88
-ondioline_rge,cell_area_um2,763905
-ondioline_rge,core_area_um2,7.21179e+06
-ondioline_rge,die_area_um2,7.46916e+06
-ondioline_rge,excepted_endpoints,4071
+ondioline_rge,cell_area_um2,768483
+ondioline_rge,core_area_um2,7.22968e+06
+ondioline_rge,die_area_um2,7.49649e+06
+ondioline_rge,excepted_endpoints,3998
 ondioline_rge,exceptions,13
-ondioline_rge,hold_slack_ns,0.012343
+ondioline_rge,hold_slack_ns,-0.015211
 ondioline_rge,max_delays_ns,62.5
 ondioline_rge,period_ns,12.5
-ondioline_rge,power_mw,198.502
-ondioline_rge,setup_slack_ns,-2.34738
-ondioline_rge,synth_cells,56919
-ondioline_rge,timed_endpoints,44034
-ondioline_rge,wire_length_um,5.39383e+06
+ondioline_rge,power_mw,197.84
+ondioline_rge,setup_slack_ns,-2.42445
+ondioline_rge,synth_cells,56925
+ondioline_rge,timed_endpoints,44001
+ondioline_rge,wire_length_um,5.28464e+06

@@ -9,9 +9,9 @@ block, `ondioline_rge`, in sky130 with the high-density cells and ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, to be closed at 80 MHz at the
 long-life grade.
 
-![Routed block of run r47, cells colored by unit](doc/images/units_r47_routed.png)
+![Routed block of run r49, cells colored by unit](doc/images/units_r49_routed.png)
 
-The picture is the routed block of run r47, written by flow/lib/unit_map.tcl
+The picture is the routed block of run r49, written by flow/lib/unit_map.tcl
 and flow/lib/unit_picture.py (the recipe of `make unit-pictures`) from its
 final database: the ten macros in grey in two rows, the band between them,
 the four channels and the row ends. Each unit has its color: the lanes red,
@@ -23,27 +23,27 @@ unit (clock tree and long repair chains).
 **Status: not signed off.** Release 1.0 is commit 3767064 (run r18,
 runs/r18_release.rst). The core is now sized at 46% of the synthesized cells
 and the macros together, as `initialize_floorplan` and the sign-off count
-utilization: a die of 3348.80 x 2230.40 um with a band of 826 um between the
-macro rows and channels of 280, 150, 150 and 280 um (runs r30 to r39,
-runs/r29_outline_by_cells_and_macros.rst). Channels 2 and 3, which hold no
-bank read logic, are blocked to the placer, and the clock taps hang on hubs
-in the band instead of one branch each from the root (runs r42 to r46,
-runs/r42_blocked_channels_and_hubs.rst). On that flow run r47 took a clean
-clone through `make signoff` (runs/r47_hub_tree_whole_run.rst). Global
-routing ends with 250 gcells of overflow, against 2,541 in r39 and 251,262 on
-the old outline (r27). Detailed routing went from 56,905 violations to 897 in
-16 passes, and from the twelfth pass on every remaining violation sat at an
-SRAM pin, nearly all on the macros' long sides, where the router finds only
-planar access.
-The sign-off of r47 (built without the ECO stage, which stopped in its
-reroute) gives SIGNOFF FAIL. Its two failures, LVS and the clock checks, are
-pending rows with nothing left under them: LVS is clean and the clock-pin slew
-passes, and both rows are now removed. Open are routing and DRC (the SRAM
-pins), antennas (276 nets), setup at ss (-2.35 ns) and slew (1,588 pins at
-ss). Hold passes at every corner in both modes, and IR drop is 0.34% on VPWR.
-Among the own checks, the clock report (insertion 4.12 ns and slew 0.40 ns at
-ss) and the clock trunk (89.7% at double width) fail. Release 1.1 is not
-declared.
+utilization (runs r30 to r39, runs/r29_outline_by_cells_and_macros.rst).
+Channels 2 and 3 are blocked to the placer, and the clock taps hang on hubs in
+the band (runs/r42_blocked_channels_and_hubs.rst). The met4 tracks now lie
+0.58 um inside every SRAM's west edge, where one macro routed alone kept 0 to
+4 violations at its side pins against 130 to 141 before (run r48,
+runs/r48_sram_pin_access.rst), and each macro edge sits just deeper than its
+pins into its global-route gcell. On that flow run r49 took a clean clone of
+cc8dc01 through `make signoff` (runs/r49_aligned_macros_whole_run.rst).
+Detailed routing ended with 267 violations (r47: 897), 260 of them met4
+spacings to the SRAMs' obstructions that the DRC deck on the GDS does not
+find, and DRC outside the SRAMs fell from 837 markers to 3. The ECO stage
+stopped in its reroute on non-orthogonal wires (DRT-1010), so the sign-off ran
+on the routed database with `ECO=0` and gives SIGNOFF OPEN: LVS, equivalence,
+the clock checks and IR drop (0.31%) pass, and open are routing, DRC,
+antennas (259 nets), setup at ss (-2.42 ns on 634 endpoints), hold at ff
+(-0.015 ns on one scan path) and slew (2,074 pins at ss). Among the own
+checks, the clock report (insertion 4.25 ns and slew 0.38 ns at ss) and the
+clock trunk (88.9%) fail. A rebuilt clock tree met 3.27 ns of insertion and
+0.32 ns of slew at ss at the clock stage (run r50,
+runs/r50_clock_tree_stage.rst) and has not been routed yet. Release 1.1 is
+not declared.
 
 **RTL freeze** was declared at 5cf8af8. Every RTL change since gives its
 reason from a report, a review finding or a failing test in its commit
@@ -57,8 +57,8 @@ routed in run r27, not in release 1.0).
 
 ## Targets and results
 
-The last column names the run of each figure. Run r47 is the new outline's
-whole sign-off, built without the ECO stage, and r29 the function run of the
+The last column names the run of each figure. Run r49 is the new outline's
+last whole sign-off, built without the ECO stage, and r29 the function run of the
 current bench. Timing is at the long-life grade: 5% OCV and 7%
 ageing on every cell, 0.375 ns setup uncertainty. Paths through the SRAMs rest
 on their typical-only view scaled by the grade's derate, so those figures and
@@ -66,43 +66,45 @@ the power and IR drop are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: lvs and clocks on stale pending rows (both pass now); open routing, antenna, drc, slack, electrical | r47 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: open routing, antenna, drc, slack, electrical, each under its pending row | r49 |
 | Workload cycles a tick (`tick_cycles`) | at most 40 | 39.15 | r29 (bench) |
 | Growth loop without conflicts (`loop_cycles`) | at most 7 | 7 on `track`; longer behind a stall (design review, row A-5) | r29 (bench) |
 | 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r29 (bench) |
 | Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r29 (bench) |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r29 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset (30 in a run stopped after 40 minutes), PDR proves the auxiliary invariants, the window hold stays undecided under k-induction and PDR, the two-mark lemma that would decide it is neither proven nor refuted (PDR undecided after 60 minutes, no close after a grant that left two marks in a table within 29 cycles), and it holds in simulation of the twelve runs (`make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, the `two_marks` and `drained` tasks of formal/r23/r23.sby |
-| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2230.40 um, 1.501:1, 7,469,180 um2 (core 3289 x 2193 um) | r47 (floorplan) |
-| Utilization at the floorplan, cells and macros over the core | 46% | 46.0% | r47 (floorplan check) |
-| Band density | at most 65% | 25.7% placed | r47 (floorplan check) |
-| Nets across each line at global placement | below about 70% of the derated tracks | worst 75% (the middle column, with the supply's tracks left out); every channel mouth below 41% | r47 |
-| Global route overflow | 0 | 250 gcells (met3 178, met2 49, met1 19, met4 4), 79 of them in the band | r47 |
-| Nets across each line at global routing | below the derated tracks | worst 77% (the middle column); channel mouths at most 69% | r47 |
-| Detailed routing | no violation | 897 after 16 passes, every one at an SRAM pin; the sign-off's checker counts 881 | r47 |
-| Setup, func (WNS / TNS) | 0 | ss -2.35 / -1,042 ns on 1,352 endpoints; tt and ff and shift mode pass | r47 (slack) |
-| Hold, func and shift | 0 | passes at ss, tt and ff in both modes | r47 (slack) |
-| Clock insertion delay | at most 3.5 ns | 4.12 (ss), 2.35 (tt), 1.58 (ff) ns, extracted | r47 (clock_report) |
-| Clock skew | at most 0.6 ns | 0.44 (ss), 0.30 (tt), 0.21 (ff) ns, extracted | r47 (clock_report) |
-| Clock slew, every tree pin | at most 0.35 ns | 0.40 (ss), 0.24 (tt), 0.18 (ff) ns, extracted | r47 (clock_report) |
-| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | both pass | r47 (clocks) |
-| Clock trunk on met3/met4 at double width | 100% | 89.7% of 113,886 um on 807 nets | r47 (clock_trunk) |
-| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | 1,588 pins over 0.75 ns at ss (worst 2.20 ns), 1 capacitance miss, 28 clock leaf buffers at fanout 20 or 21 | r47 (electrical) |
-| Static IR drop | 3% per rail | VPWR 0.34%, VGND 0.32% | r47 (ir) |
-| DRC, LVS, antennas | clean | 837 DRC markers outside the SRAMs (822 at their pins, 15 npc.2); LVS clean; 276 nets over an antenna ratio | r47 |
-| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r47 (floorplan check) |
-| Standard cells | recorded | 56,919 synthesized (0.47 mm2), 0.76 mm2 placed with the tree, repair and diodes | r47 (sign-off figures) |
+| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2238.56 um, 1.496:1, 7,496,490 um2 (core 3289.1 x 2198.1 um) | r49 (floorplan) |
+| Utilization at the floorplan, cells and macros over the core | 46% | 45.9% | r49 (floorplan check) |
+| Band density | at most 65% | 28.2% placed | r49 (floorplan check) |
+| Nets across each line at global placement | below about 70% of the derated tracks | worst 79% (the middle column, with the supply's tracks left out); every channel mouth below 36% | r49 |
+| Global route overflow | 0 | 205 gcells in the region count, 188 of them in the band and 17 over the north row (met3 280, met2 48, met1 32, met4 19 by layer) | r49 |
+| Nets across each line at global routing | below the derated tracks | worst 81% (the middle column); channel mouths at most 63% | r49 |
+| Detailed routing | no violation | 267 after 17 passes, 260 of them met4 spacings to the SRAMs' obstructions on their long sides; the sign-off's checker counts 267 | r49 |
+| Setup, func (WNS / TNS) | 0 | ss -2.42 / -414 ns on 634 endpoints; tt (+2.49 ns), ff (+3.08 ns) and shift mode pass | r49 (slack) |
+| Hold, func and shift | 0 | ss +0.112, tt +0.022 ns; ff -0.015 ns on one scan path in the ingest, in both modes | r49 (slack) |
+| Clock insertion delay | at most 3.5 ns | 4.25 (ss), 2.38 (tt), 1.59 (ff) ns, extracted; 3.27 ns at ss at the clock stage with the rebuilt tree | r49 (clock_report); r50 |
+| Clock skew | at most 0.6 ns | 0.58 (ss), 0.31 (tt), 0.21 (ff) ns, extracted | r49 (clock_report) |
+| Clock slew, every tree pin | at most 0.35 ns | 0.38 (ss), 0.24 (tt), 0.17 (ff) ns, extracted; 0.32 ns at ss at the clock stage with the rebuilt tree | r49 (clock_report); r50 |
+| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | both pass (99.7 ps, 0.26 ns) | r49 (clocks) |
+| Clock trunk on met3/met4 at double width | 100% | 88.9% of 104,896 um on 744 nets | r49 (clock_trunk) |
+| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | 2,074 pins over 0.75 ns at ss (worst 1.83 ns), 3 capacitance misses at ss and 1 at tt, 32 clock leaf buffers at fanout 17 to 20 | r49 (electrical) |
+| Static IR drop | 3% per rail | VPWR 0.31%, VGND 0.31% | r49 (ir) |
+| DRC, LVS, antennas | clean | 3 DRC markers outside the SRAMs (2 m3.2, 1 m4.2); LVS clean; 259 nets over an antenna ratio | r49 |
+| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r49 (floorplan check) |
+| Standard cells | recorded | 56,925 synthesized (0.47 mm2), 0.77 mm2 placed with the tree, repair and diodes | r49 (sign-off figures) |
 
 The new outline removed the cause of r27's misses, the crossings that no
-placement of the old band could route, and the clock hubs removed most of
-the overflow that was left. What is open now has three causes. The detailed
-router finds only planar access to the SRAMs' side pins, which the rotation
-turns across met4's preferred direction, and every violation left after its
-twelfth pass sits at those pins (runs/r47_hub_tree_whole_run.rst). The setup
-misses are deep paths of the RTL, the banks' chain and the queue count into
-the request stage, at ss only. The slew misses are long repair-buffer nets
-that the ECO stage was to mend, and that stage stopped in its reroute on
-wires its router could not read (DRT-1010).
+placement of the old band could route, the clock hubs removed most of the
+overflow that was left, and the met4 offset took most of the violations at the
+SRAMs' side pins. What is open now has four causes. The router still ends
+wires on the met4 track 0.12 um inside the SRAMs' long sides, 0.35 um from
+their obstructions where it keeps 0.4 um (runs/r49_aligned_macros_whole_run.rst).
+The setup misses are deep paths of the RTL, the push FIFO's totals into the
+request stage and the banks' chain, at ss only. The slew, hold and antenna
+misses are what the ECO stage was to mend, and that stage stopped in its
+reroute on wires its router could not read (DRT-1010). The clock tree that was
+routed is late and slow at ss, and the rebuilt one has only been judged at
+the clock stage.
 
 ## Using the repository
 
@@ -142,6 +144,7 @@ which must fail (about two minutes together). On a clean clone of
 | `make gds`, `make views`, `make handoff` | GDS and the hand-off views (netlists, LEF, Liberty and SPEF for each corner, SDC of both modes, grade scripts, clock-trunk report, port timing) from the final database; `make handoff` fails on a missing or empty view |
 | `make lef-check`, `make test-lef-check` | Read the LEF abstract back and compare its pins with the final database, and the same on a deliberately wrong abstract, which must fail |
 | `make unit-pictures` | Pictures of the placed and the routed block with the cells colored by unit |
+| `make pin-access-sweep` | Route one SRAM alone at several met4 track offsets and orientations and count the violations on each side (scripts/pin_access, about 15 minutes with 4 threads) |
 | `make signoff` | Every stage to GDS, `signoff run` on every check in both modes at all three corners, then the own checks (`RECORD=--record` renews runs/signoff.csv; `ECO=0` builds the final database from the routed one, without the ECO stage) |
 | `make own-checks`, `make test-own-checks` | The project's own checks on the final views, and each of them on a bad input |
 | `make ci-place` | Flow through global placement, early sign-off and the floorplan check, which must also fail a 2:1 target and the outline at 86% of cells and macros |
