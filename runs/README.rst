@@ -490,7 +490,7 @@ Records of the runs that decided something:
 - r47_hub_tree_whole_run.rst: the whole run with clock hubs, its detailed route stopped by the SRAM pins, the ECO stage stopped in its reroute, and the first sign-off of the new outline
 - r48_sram_pin_access.rst: the SRAMs' side pins against the met4 tracks, two guards that failed, and the sweep of one macro routed alone that chose the tracks' offset
 - r49_aligned_macros_whole_run.rst: the whole run with the macros aligned to the met4 tracks and the gcells, its sign-off, and the ECO stage stopped twice
-- r50_clock_tree_stage.rst: the clock tree rebuilt with hubs on the way to their taps, inverters and split leaf nets, judged at the clock stage only
+- r50_clock_tree_stage.rst: the clock tree rebuilt with hubs on the way to their taps, inverters and split leaf nets, judged at the clock stage (r50) and on r49's placement to global routing (r51)
 
 A placement that held each bank's compare and flag logic in a region beside
 its ``dout1`` pins was tried on a clone of 40c0cf2 and not kept. With the

@@ -76,3 +76,39 @@ runs of about 750 um, and extraction raised a like net from 0.305 to
 routing of the new tree, with its hubs nearer the root and longer tap feeds,
 was not run, and neither was the sign-off's equivalence check with inverters
 in the tree.
+
+r51: the rebuilt tree to global routing on r49's placement
+----------------------------------------------------------
+
+Run r51 took run r49's placed database through the clock and global route
+stages of 19609c7 (flow/lib/cts.tcl and flow/lib/groute.tcl at 8 threads, run
+by hand in a clone). The clock report on the clock stage's database gives
+3.305 ns of insertion, 0.299 ns of skew and 0.324 ns of slew at ss (placement
+estimate), within all three limits.
+
+.. list-table:: r49 against r51, same placement
+   :header-rows: 1
+
+   * - Figure
+     - r49
+     - r51
+   * - Latest clock branch at the clock stage
+     - 4.223 ns
+     - 3.321 ns
+   * - Setup after the clock tree (WNS / TNS)
+     - -1.42 / -144 ns
+     - -1.13 / -125 ns
+   * - Setup on the global routes
+     - -2.36 / -401 ns
+     - -1.67 / -256 ns
+   * - Hold on the global routes
+     - 0.00 ns
+     - +0.06 ns
+   * - Overflowing gcells: all, band
+     - 205, 188
+     - 169, 152
+   * - Overflow by layer (met1 to met4)
+     - 32, 48, 280, 19
+     - 37, 46, 258, 19
+
+Detailed routing, extraction and the sign-off were not run on r51.

@@ -42,7 +42,9 @@ antennas (259 nets), setup at ss (-2.42 ns on 634 endpoints), hold at ff
 checks, the clock report (insertion 4.25 ns and slew 0.38 ns at ss) and the
 clock trunk (88.9%) fail. A rebuilt clock tree met 3.27 ns of insertion and
 0.32 ns of slew at ss at the clock stage (run r50,
-runs/r50_clock_tree_stage.rst) and has not been routed yet. Release 1.1 is
+runs/r50_clock_tree_stage.rst). On r49's placement it took setup on the
+global routes from -2.36 to -1.67 ns and the overflowing gcells from 205 to
+169 (run r51), and it has not been through detailed routing yet. Release 1.1 is
 not declared.
 
 **RTL freeze** was declared at 5cf8af8. Every RTL change since gives its
@@ -127,7 +129,7 @@ unconnected supply, runs `signoff run --early` on the placed database, and
 holds the placed design to the floorplan and scan targets. It also runs the
 bounded formal check of the window hold and the same check on a bad input,
 which must fail (about two minutes together). On a clean clone of
-4da1b8c with 8 threads it took 18 minutes.
+b80c3ef with 8 threads it took 16 minutes.
 
 | Command | What it does |
 |---|---|
