@@ -209,7 +209,20 @@ module apb_registers (
   logic [CONFIG_BITS-1:0] config_held;
   logic                   config_idle;
 
-  assign config_idle = ~config_request & ~config_acknowledge_synced;
+  logic [1:0]             port_holdoff;
+
+  // Keep the held copy for 4 pclk cycles after prst_core_n and while it is
+  // low. The reset clears the request at once, but the core can still take
+  // the copy on its synchronized request for up to three clk cycles.
+  always_ff @(posedge pclk or negedge prst_core_n) begin
+    if (!prst_core_n) begin
+      port_holdoff <= 2'd3;
+    end else if (port_holdoff != 2'd0) begin
+      port_holdoff <= port_holdoff - 2'd1;
+    end
+  end
+
+  assign config_idle = ~config_request & ~config_acknowledge_synced & (port_holdoff == 2'd0);
 
   sync_cell u_config_acknowledge_sync (
     .clk   (pclk),
@@ -218,8 +231,7 @@ module apb_registers (
     .q     (config_acknowledge_synced)
   );
 
-  // Load the held copy only while the handshake is idle. It has no reset, so
-  // a reset of either side never changes it while the core may be taking it.
+  // Load the held copy only while the handshake is idle. It has no reset.
   always_ff @(posedge pclk) begin
     if (config_idle) begin
       config_held <= {reg_bypass_off, reg_seed_thr, reg_grow_thr, reg_back, reg_ahead,
@@ -241,7 +253,7 @@ module apb_registers (
 
   logic       config_request_synced;
   logic       config_take;
-  logic [3:0] config_holdoff;
+  logic [3:0] core_holdoff;
 
   sync_cell u_config_request_sync (
     .clk   (clk),
@@ -252,16 +264,17 @@ module apb_registers (
 
   // Ignore the request for 16 cycles after rst_core_n. When both resets fall
   // together, the core leaves reset before the pclk side enters it, and a
-  // request raised in that gap would still carry the old configuration.
+  // request raised in that gap would still carry the old configuration. The
+  // status copy waits for the same count (see below).
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      config_holdoff <= 4'd15;
-    end else if (config_holdoff != 4'd0) begin
-      config_holdoff <= config_holdoff - 4'd1;
+      core_holdoff <= 4'd15;
+    end else if (core_holdoff != 4'd0) begin
+      core_holdoff <= core_holdoff - 4'd1;
     end
   end
 
-  assign config_take = config_request_synced & ~config_acknowledge & (config_holdoff == 4'd0);
+  assign config_take = config_request_synced & ~config_acknowledge & (core_holdoff == 4'd0);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -293,7 +306,10 @@ module apb_registers (
   logic [STATUS_BITS-1:0] status_held;
   logic                   status_idle;
 
-  assign status_idle = ~status_request & ~status_acknowledge_synced;
+  // Keep the held copy while rst_core_n is low and for 16 cycles after it.
+  // The reset clears the request at once, but the pclk side can still take
+  // the copy on its synchronized request for up to three pclk cycles.
+  assign status_idle = ~status_request & ~status_acknowledge_synced & (core_holdoff == 4'd0);
 
   sync_cell u_status_acknowledge_sync (
     .clk   (clk),

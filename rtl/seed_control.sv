@@ -160,8 +160,10 @@ module seed_control #(
   logic [15:0] start_first;
 
   // Start in the cycle that hands the last region to the classifier, which
-  // takes its figures and snapshot at the same edge that reloads them.
-  assign start_now = held_valid & seed_head_valid[0] & ~expired[0] & ~region_active
+  // takes its figures and snapshot at the same edge that reloads them. Test
+  // readiness again here, since AHEAD can have grown since the check and the
+  // window end is taken from the AHEAD of this cycle.
+  assign start_now = held_valid & seed_head_valid[0] & ready[0] & ~expired[0] & ~region_active
                    & (~region_valid | region_ready) & ~check_inflight & tables_empty;
   assign region_start = start_now;
   assign start_back = (ring_filled || start_tick >= {9'd0, back}) ? back : start_tick[6:0];

@@ -225,4 +225,4 @@ reason = "Request and acknowledge of the four-phase configuration and status han
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.config_held", "u_apb_registers.status_held"]
-reason = "Held copies, loaded only while their handshake is idle and taken by the far side on its synchronized request."
+reason = "Held copies, taken by the far side on its synchronized request. Each is loaded only while its handshake is idle, never while the reset of its own side is low, and not for a hold-off after that reset (16 clk cycles for the status copy, 4 pclk cycles for the configuration copy), which outlasts the far side's synchronized request."

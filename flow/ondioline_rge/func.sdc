@@ -94,8 +94,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Configuration and status handshakes
 # Both directions cross between unrelated clocks. The held data is stable for at least two cycles
-# of the far clock before its synchronized request is seen, so one clk period bounds every path,
-# and hold across the crossing has no meaning.
+# of the far clock before its synchronized request is seen, and a reset of the loading side does not
+# change it while the far side can still take it, since it does not reload during that reset or for a
+# hold-off after it. One clk period therefore bounds every path, and hold across the crossing has no
+# meaning.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
