@@ -129,10 +129,11 @@ holds the transfer. The ingest keeps one tick open at a time. Let ``d`` be
 
    * - Transfer
      - Effect
-   * - ``d = 0``, charge not 0, channel above the last channel taken in this tick
+   * - ``d = 0``, charge not 0, channel above the last channel stored in this
+       tick, which a charge-0 transfer or a dropped hit leaves unchanged
      - The charge is stored at (channel, tick). If the charge is above
        ``SEED_THR`` the hit also enters the seed list
-   * - ``d = 0``, charge not 0, channel not above the last one taken
+   * - ``d = 0``, charge not 0, channel not above the last one stored
      - The charge is dropped and counted in ``HIT_DROPS``. ``hit_last`` still acts
    * - ``d = 0``, charge 0
      - Nothing is stored and no order is checked. ``hit_last`` still acts
@@ -143,21 +144,23 @@ holds the transfer. The ingest keeps one tick open at a time. Let ``d`` be
    * - ``d`` from 64 to 127
      - The whole transfer, ``hit_last`` included, is dropped and counted in ``HIT_DROPS``
    * - ``hit_last`` high on a transfer that is not dropped
-     - After its charge, the open tick is closed. The next tick opened is the
-       following one, or the one that the next transfer names
+     - After its charge, the open tick is closed. The open tick is then the
+       following one, and ``d`` of the next transfer is counted from it
 
 Closing a tick writes every one of its 128 cells: a channel that carried no
 hit reads as charge 0. A closed tick is never written again until its slot is
 reused 128 ticks later. ``hit_ready`` is low while the ingest writes the words
-of skipped ticks, while it waits for a ring port, and during the window stall
-described in the specification. Charges are compared as unsigned numbers and
+of skipped ticks and while it waits for a ring port. During the window stall
+described in the specification the skid buffer takes up to two transfers, and
+``hit_ready`` then stays low. Charges are compared as unsigned numbers and
 "above" means strictly greater.
 
 After ``rst_n`` is released, ``hit_ready`` stays low until the core holds a
 configuration (``STATUS.CONFIGURED``). The ingest then takes and discards every
-transfer up to and including the first one with ``hit_last`` high. The tick
-named by the next transfer becomes the first open tick. Cells of ticks that
-have not been written since ``rst_n`` was released are never grown into.
+transfer up to and including the first one with ``hit_last`` high, without
+counting them in ``HIT_DROPS``. The tick named by the next transfer becomes
+the first open tick. Cells of ticks that have not been written since ``rst_n``
+was released are never grown into.
 
 Region records
 --------------
@@ -290,7 +293,7 @@ ignore writes.
    * - 0x028
      - ``RECORDS``
      - RO
-     - [15:0] records sent, wrapping; [31:16] peak fill of the seed list
+     - [15:0] records sent, wrapping; [31:16] peak number of seeds held, at most 524
      - 0x0000_0000
    * - 0x02C
      - ``STALLS``
@@ -301,9 +304,10 @@ ignore writes.
 The configuration registers live in the ``pclk`` domain and reach the core by
 a handshake that repeats without end. A write is in force in the core no more
 than 16 ``pclk`` cycles plus 16 ``clk`` cycles after its transfer completes.
-The status registers are copied the other way by a second handshake and can be
-as old as 16 ``clk`` cycles plus 16 ``pclk`` cycles. The counters count from
-the release of ``rst_n``.
+The status registers are copied the other way by a second handshake. A status
+read returns values that were in force in the core no more than 16 ``clk``
+cycles plus 16 ``pclk`` cycles before the ``pclk`` edge that completes the read.
+The counters count from the release of ``rst_n``.
 
 Where requests meet
 -------------------
@@ -356,14 +360,17 @@ and is released at one. The SRAM contents are never reset.
        one cycle later. The ingest, the seed list, the region
        being grown, the waiting records and the counters are cleared. A transfer
        completed on the edge where ``hit_ready`` falls is taken and then discarded.
-       The APB registers keep their values, and the configuration is sent to the
-       core again after the release
+       The configuration registers keep their values, and the configuration is
+       sent to the core again after the release. While ``rst_n`` holds the core,
+       the status registers keep the values last copied, and the age bound holds
+       again 16 ``clk`` plus 16 ``pclk`` cycles after the release
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - ``pready`` is low while the reset is in force, so no APB transfer is taken.
        The configuration registers return to their reset values, and the core
        receives those values by the handshake, as if they had been written. The
-       core goes on growing regions
+       core goes on growing regions. For 16 ``pclk`` plus 16 ``clk`` cycles after
+       the release, a status register can read its reset value
    * - Both together
      - both lengths
      - Both effects. The core starts with the reset values of the configuration

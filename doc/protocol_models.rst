@@ -304,7 +304,7 @@ that can claim the younger cell is itself next to the contested cell and
 claims it first. The wrong generations of the design review need a larger
 grid than the model's. The RTL has no fence, and the model's default follows
 it. The parity bit needs at most two generations in flight, which follows from
-the age order, because a cell's children reach REQUEST three cycles after it
+the age order, because a cell's children reach REQUEST four cycles after it
 at the earliest.
 
 **The ring hold is not exercised at this size.** With marks first on port 0,

@@ -43,7 +43,8 @@ without modelling cycles.
        the read port, pending-mark table, port-0 write multiplexer
    * - ``frontier_queue``
      - Two SRAMs holding the frontier (1536 entries) and the seed list (512
-       entries), and the 8-entry seed buffer
+       entries), the list's 4-entry head buffer and the 8-entry seed input
+       buffer (524 seeds in all)
    * - ``seed_control``
      - Seed ageing and release, seed checks, region start and close
    * - ``growth_request``
@@ -114,14 +115,15 @@ read of each macro.
    * - Seed
      - [6:0] channel, [14:7] tick number modulo 256, [15] 0
 
-The frontier holds 1536 entries and the seed list 512. Frontier writes take
-port 0 first. Seeds wait in an 8-entry buffer of flip-flops and are written
-two to a word in cycles that the frontier leaves free; they take a cycle from
-the frontier only when the buffer holds 6 or more. Neither list reads a word
-that port 0 writes in the same cycle. A push into a full frontier is claimed
-and counted but not queued, and sets the record's ``overflow`` bit. A seed
-that finds the list and its buffer full is dropped and counted in
-``SEED_DROPS``.
+The frontier holds 1536 entries. The seed list holds 512 entries in the
+macros and 4 in a head buffer, and with the 8-entry input buffer the block
+keeps 524 seeds. Frontier writes take port 0 first. Seeds wait in the input
+buffer, which is made of flip-flops, and are written two to a word in cycles
+that the frontier leaves free; they take a cycle from the frontier only when
+the buffer holds 6 or more. Neither list reads a word that port 0 writes in
+the same cycle. A push into a full frontier is claimed and counted but not
+queued, and sets the record's ``overflow`` bit. A seed that finds all of them
+full is dropped and counted in ``SEED_DROPS``.
 
 Region growth
 -------------
@@ -143,9 +145,10 @@ Order of growth
 ~~~~~~~~~~~~~~~
 
 1. Seeds are taken in the order of the seed list, which is the order of the
-   hits. A seed is ready once tick ``ks + AHEAD`` is closed. A ready seed whose
-   cell reads 0 in the ring was claimed by an earlier region and is skipped.
-   Otherwise it starts a region: it is claimed as generation 0.
+   hits. A seed is ready once tick ``ks + AHEAD`` is closed, with the
+   ``AHEAD`` in force when its region starts. A ready seed whose cell reads 0
+   in the ring was claimed by an earlier region and is skipped. Otherwise it
+   starts a region: it is claimed as generation 0.
 2. Claimed cells join a first-in first-out frontier. The oldest cell ``X`` of
    generation ``g`` is popped, and its eight neighbors are examined in this
    order: first those in ``X``'s own word (``c div 4``), by rising tick and
@@ -295,7 +298,7 @@ a second request, and it is then the oldest of its cycle.
 
 **Generations in flight.** Requests of generation ``g + 1`` can be granted
 while requests of generation ``g`` are in READ or PUSH. Grants follow the age
-order, and a cell's children reach REQUEST three cycles after it at the
+order, and a cell's children reach REQUEST four cycles after it at the
 earliest, so every request in flight belongs to at most two adjacent
 generations, and the parity bit in the frontier entry names the generation.
 The first plan held generation ``g + 1`` back until generation ``g`` had left
@@ -322,13 +325,15 @@ the next cycle's entry, REQUEST grants nothing.
 
 Arbitration, the masks and the tables treat every bank alike. A region
 therefore takes the same cycles from its release to its record in whichever
-banks its ticks lie, when it starts with the pipeline empty.
+banks its ticks lie, when it starts with the pipeline empty. The cycles can
+still differ by one with the parity of the frontier queue's head, which
+depends on the cells that earlier regions queued.
 
 **Bypass.** When the frontier queue and the push FIFO hold no entry, and
 ``BYPASS_OFF`` is 0, up to ``LANES`` cells pushed in PUSH go straight into the
 lanes for the next REQUEST, skipping WRITE and POP; the rest are queued behind
 them. A thin region such as a shallow track then grows a generation every
-three cycles.
+four cycles.
 
 **Seed checks.** When the frontier and push FIFO are empty and no region
 request remains in REQUEST, the ready seeds at the head of the list are sent
@@ -367,8 +372,11 @@ Ingest and window stall
 
 The ingest writes the 32 words of the open tick in rising word order, one a
 cycle when its bank's port 0 is free, and assembles each word from the hits
-that fall in it. Writing a tick therefore takes at least 32 cycles, which sets
-the block's least time a tick. Assembly and writing overlap: completed words
+that fall in it. Writing a tick therefore takes 32 cycles of that port, and
+ticks close at least 32 cycles apart. The input can still run a few ticks
+ahead of the ring, in the tick being assembled and the skid buffer, so ticks
+of one hit can be taken faster than that over a short stretch. Assembly and
+writing overlap: completed words
 wait in a buffer of four, an empty word costs a write but no cycle of the
 input, and once a tick has had its last transfer the next tick's hits are
 taken while the last words are still written. The ingest never runs more than
@@ -377,18 +385,19 @@ is in the ring.
 
 While a region grows, and until every mark of that region has been written,
 the ingest does not open the tick that would reuse the slot of the region's
-first window tick. It holds ``hit_ready`` low instead and counts the cycles in
-``STALLS``. Growth never waits for the ingest, so this cannot deadlock. A
-region that reaches ``GEN_LIMIT`` ends, which bounds the stall. Once growth has
-ended and the marks are written, the region no longer holds the ring, whether
-or not its record has left.
+first window tick. During this window stall the skid buffer takes up to two
+transfers, and ``hit_ready`` then stays low. ``STALLS`` counts the cycles of
+the hold in which ``hit_ready`` is low. Growth never waits for the ingest, so
+this cannot deadlock. A region that reaches ``GEN_LIMIT`` ends, which bounds
+the stall. Once growth has ended and the marks are written, the region no
+longer holds the ring, whether or not its record has left.
 
 Seed control ages the seed list on the ingest's tick number. A seed at the
 head whose window start is within one tick of the open tick in ring order
-(``ks - BACK + 127 <= open tick``) is dropped and counted in ``SEED_DROPS``
-(bits 31:16 of ``DROPS``), also while a record waits on ``rec_ready``. Seeds
-carry an 8-bit tick number, so their age is never ambiguous while they are in
-the list.
+(``ks - BACK + 127 <= open tick``, with ``ks - BACK`` not clipped at 0) is
+dropped and counted in ``SEED_DROPS`` (bits 31:16 of ``DROPS``), also while a
+record waits on ``rec_ready``. Seeds carry an 8-bit tick number, so their age
+is never ambiguous while they are in the list.
 
 A region that holds the ingest keeps the open tick at its hold tick
 ``ks - BACK + 128`` until its growth has ended and its marks are written. The
@@ -447,10 +456,14 @@ stages.
 The configuration crosses to the core by a four-phase request and acknowledge
 handshake that repeats without end. The ``pclk`` side loads a held copy of the
 registers only while the handshake is idle, and raises the request; the core
-takes the copy when its synchronized request rises. The held copy is not
-reset, so a reset on either side can never mix old and new bits. Status
-crosses back in the same way. After either reset the handshake resumes by
-itself and resends the configuration.
+takes the copy when its synchronized request rises. Status crosses back in
+the same way. A held copy has no reset, and it is not reloaded while the side
+that loads it is in reset or for a hold-off after the release (4 ``pclk``
+cycles for the configuration, 16 ``clk`` cycles for the status). That reset
+clears the request at once, but the far side can still take the copy on its
+synchronized request for up to three of its own cycles. A reset on either side
+therefore never changes a copy while the far side may take it. After either
+reset the handshake resumes by itself and resends the configuration.
 
 Size
 ----
@@ -880,7 +893,7 @@ Known limits
 
 Regions grow one at a time, so that records never depend on timing. A map in
 which many regions each add one cell a generation is therefore limited by the
-loop of three cycles a generation. Two such maps are run and their figures
+loop of four cycles a generation. Two such maps are run and their figures
 recorded under "Performance": the uniform 20% map in which every hit is
 seed-level, and 25 one-channel tracks five channels apart, present in every
 tick. The performance model puts them at 217 and 58 cycles a tick, and both
@@ -1122,9 +1135,9 @@ ageing, except where the table below says otherwise.
        ticks and holds the ingest (``STALLS`` above 0), and a band of 560
        seed-level hits with ``AHEAD`` 90 that overflows the seed list
        (``SEED_DROPS`` above 0). Four lone seed-level hits arrive 517th to
-       520th in that band, within the 520 entries of the list and its
-       buffer, so they must be kept and grown. The records of the other
-       seeds of the band do not depend on which were dropped
+       520th in that band, within the 524 seeds that the block keeps, so
+       they must be kept and grown. The records of the other seeds of the
+       band do not depend on which were dropped
    * - ``slot_reuse``
      - ``BACK`` 48, ``AHEAD`` 48 and ``GEN_LIMIT`` 49. A band of channels 52
        to 75 over ticks 0 to 95 is seeded at tick 48, so that its last
