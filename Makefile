@@ -14,7 +14,7 @@ STAMP := python3 flow/lib/stamp.py
 TOOLS := $(shell $(YOSYS) -V) $(shell openroad -version)
 
 .PHONY: unit-pictures pin-access-sweep test-sram-views test-wire-reading all grade synth floorplan scan pdn place placed cts groute route eco final signoff ci-place check-floorplan test-floorplan-check \
-        bench function cases-check mutant-r23 prove-r23 prove-r23-invariants test-prove-r23-invariants bmc-r23 test-bmc-r23 sim-r23 model ci FORCE
+        bench function cases-check mutant-r23 test-ahead-raise sim-handshake prove-r23 prove-r23-invariants test-prove-r23-invariants bmc-r23 test-bmc-r23 sim-r23 model ci FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -469,6 +469,81 @@ sim-r23:
 	@$(call SIM_R23_RUNS,patched,$(SIM_R23_DIR)/bad); \
 	test $$found -gt 0 || { echo "sim-r23: the monitor found no violation on the patched copy"; exit 1; }; \
 	echo "sim-r23: no violation in the design, and violations in $$found runs of the patched copy, as there must be"
+
+# Build the bench files $(3) with the SRAM model $(4) and the RTL in the folder $(1) into $(2)
+BENCH_BUILD = echo "$@: building the bench on $(1), log in $(2)/build.log"; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --top-module ondioline_rge_tb --Mdir $(2)/obj -o bench -j $(THREADS) \
+	    $(4) $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v \
+	    $(addprefix $(1)/,$(RTL_FILES)) $(3) > $(2)/build.log 2>&1 \
+	    || { tail -20 $(2)/build.log; echo "$@: the bench did not build on $(1)"; exit 1; }
+
+# Copy the SRAM model with its report of every access turned off, and the RTL with a patch applied
+BENCH_PREPARE = for file in $(2) $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v $(SRAM_MODEL); do \
+	    test -f $$file || { echo "$@: missing $$file"; exit 1; }; \
+	done; \
+	rm -rf $(1) && mkdir -p $(1)/design $(1)/patched; \
+	sed 's/parameter VERBOSE = 1 *;/parameter VERBOSE = 0 ;/' $(SRAM_MODEL) > $(1)/sram_model.v; \
+	grep -q 'parameter VERBOSE = 0 ;' $(1)/sram_model.v \
+	    || { echo "$@: the SRAM model no longer has the expected VERBOSE line"; exit 1; }; \
+	cp -r rtl $(1)/patched/rtl; \
+	echo "$@: applying $(2)"; \
+	patch -d $(1)/patched -p1 < $(2) > $(1)/patched/patch.log \
+	    || { cat $(1)/patched/patch.log; echo "$@: the patch does not apply"; exit 1; }
+
+# A WINDOW write that raises AHEAD while a checked seed is held. The ahead_raise run must pass on
+# the RTL and fail on a copy whose held seed starts without its readiness term.
+AHEAD_DIR := build/ahead_raise
+AHEAD_PATCH := tests/cases/ahead_raise_unready_start.patch
+
+# Play the ahead_raise run of the bench in the given folder and keep its verdict
+AHEAD_RUN = timeout 300 $(2)/obj/bench +test=ahead_raise +period_ns=12.5 > $(2)/run.log 2>&1; \
+	verdict=$$(grep -m1 '^BENCH FAIL\|^BENCH PASS' $(2)/run.log); \
+	test -n "$$verdict" || { tail -5 $(2)/run.log; echo "$@: the run on $(1) ended with no verdict"; exit 1; }; \
+	echo "$@: $(1): $$verdict"
+
+test-ahead-raise:
+	@$(call BENCH_PREPARE,$(AHEAD_DIR),$(AHEAD_PATCH))
+	@$(call BENCH_BUILD,.,$(AHEAD_DIR)/design,tb/ondioline_rge_tb.sv,$(AHEAD_DIR)/sram_model.v)
+	@$(call BENCH_BUILD,$(AHEAD_DIR)/patched,$(AHEAD_DIR)/patched,tb/ondioline_rge_tb.sv,$(AHEAD_DIR)/sram_model.v)
+	@$(call AHEAD_RUN,design,$(AHEAD_DIR)/design); \
+	test "$$verdict" = "BENCH PASS" || { echo "test-ahead-raise: the run fails on the design"; exit 1; }
+	@$(call AHEAD_RUN,patched copy,$(AHEAD_DIR)/patched); \
+	case "$$verdict" in "BENCH FAIL ahead_raise: "*) ;; *) echo "test-ahead-raise: the run does not fail the sweep on the patched copy"; exit 1;; esac; \
+	grep -A2 '^\[tb\] ahead_raise: write' $(AHEAD_DIR)/patched/run.log | head -3
+
+# The held copies of both handshakes, asserted by tb/handshake_monitor.sv while rst_n alone and presetn
+# alone are swept over them. Every bench run on the RTL must end without a violation. On a copy whose
+# copies also load in and just after their own side's reset, the handshake_resets run must violate the
+# status copy, and the same run with pclk at 15 ns the configuration copy. At the 40 ns of pclk the
+# first load after presetn comes after the core's last chance to take the copy, so that run is needed.
+HANDSHAKE_DIR := build/handshake
+HANDSHAKE_PATCH := tests/cases/handshake_no_holdoff.patch
+HANDSHAKE_FAST := +test=handshake_resets,+pclk_ns=15
+
+# Play one run with the monitor and print its monitor lines, which must be there
+HANDSHAKE_RUN = log=$(2)/$$(echo $(3) | tr -c 'a-z0-9_\n' '_').log; \
+	timeout 300 $(2)/obj/bench $$(echo $(3) | tr ',' ' ') +period_ns=12.5 > $$log 2>&1; \
+	line=$$(grep -m1 '^MONITOR handshake copies:' $$log); \
+	test -n "$$line" || { tail -5 $$log; echo "$@: no monitor line from $(3) on $(1)"; exit 1; }; \
+	echo "$@: $(1) $(3): $$(echo $$line | cut -d' ' -f4-)"; \
+	grep '^MONITOR rst_n:\|^MONITOR presetn:' $$log | sed "s/^MONITOR/$@: $(1) $(3):/"
+
+sim-handshake:
+	@$(call BENCH_PREPARE,$(HANDSHAKE_DIR),$(HANDSHAKE_PATCH))
+	@$(call BENCH_BUILD,.,$(HANDSHAKE_DIR)/design,tb/ondioline_rge_tb.sv tb/handshake_monitor.sv,$(HANDSHAKE_DIR)/sram_model.v)
+	@$(call BENCH_BUILD,$(HANDSHAKE_DIR)/patched,$(HANDSHAKE_DIR)/patched,tb/ondioline_rge_tb.sv tb/handshake_monitor.sv,$(HANDSHAKE_DIR)/sram_model.v)
+	@for run in $(BENCH_RUNS) $(HANDSHAKE_FAST); do \
+	    $(call HANDSHAKE_RUN,design,$(HANDSHAKE_DIR)/design,$$run); \
+	    echo "$$line" | grep -q ': 0 violations' || { echo "sim-handshake: a copy changed under a pending take in $$run"; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || { echo "sim-handshake: $$run fails on the design"; exit 1; }; \
+	done
+	@$(call HANDSHAKE_RUN,patched copy,$(HANDSHAKE_DIR)/patched,+test=handshake_resets); \
+	echo "$$line" | grep -q '(status 0,' && { echo "sim-handshake: no status violation on the patched copy"; exit 1; }; \
+	$(call HANDSHAKE_RUN,patched copy,$(HANDSHAKE_DIR)/patched,$(HANDSHAKE_FAST)); \
+	echo "$$line" | grep -q 'configuration 0)' && { echo "sim-handshake: no configuration violation on the patched copy"; exit 1; }; \
+	echo "sim-handshake: no violation in the design, and violations of both copies on the patched copy, as there must be"
 
 # Protocol models, outside CI
 model:

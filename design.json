@@ -63,10 +63,10 @@
       "+test=edges",
       "+test=lanes",
       "+test=overflow +then=slot_reuse",
-      "+test=errors",
+      "+test=errors +then=ahead_raise",
       "+test=config +pclk_ns=30.3",
       "+test=backpressure",
-      "+test=reset_alone",
+      "+test=reset_alone +then=handshake_resets",
       "+test=reset_both"
     ]
   },

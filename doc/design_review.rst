@@ -12,9 +12,10 @@ review was worked from the requirements, the specification of r12 and the
 change's plan alone, with a cycle model of the change's rules searched
 exhaustively for three lanes (the model is not part of the repository). Row
 C-6 comes from the review of the closure runs, and rows N-1 to N-5 from the
-review of the outline that replaced it. Rows C-7 to C-9 are gaps of the
+review of the outline that replaced it. Rows C-7 to C-10 are gaps of the
 verification itself: a directed test that does not show its fault, mutants of
-the sign-off that the bench let pass, and a rule that no case showed.
+the sign-off that the bench let pass, a rule that no case showed, and a limit
+found by reading the RTL that no case shows.
 
 .. list-table::
    :header-rows: 1
@@ -102,11 +103,13 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - High
      - Port flip-flops enter reset at a clock edge. The held configuration
        and status copies are not reset and load only while their handshake
-       is idle. Minimum reset lengths cover the far side's synchronizer and
-       the resend (see also R2-4).
+       is idle, and not during their own side's reset or the hold-off after
+       it. Minimum reset lengths cover the far side's synchronizer and the
+       resend (see also R2-4).
      - ``reset_alone`` run (each reset alone, swept over every cycle of a
-       transfer between the clocks) and ``reset_both`` run (70 steps of
-       12.1 ns over 840 ns after a write that changes every record)
+       transfer between the clocks, then ``handshake_resets``),
+       ``reset_both`` run (70 steps of 12.1 ns over 840 ns after a write
+       that changes every record) and ``make sim-handshake``
    * - DR-8
      - After ``rst_n`` alone, hits are filtered with reset thresholds for a
        number of cycles that depends on ``pclk``, and the open tick restarts
@@ -526,6 +529,16 @@ the sign-off that the bench let pass, and a rule that no case showed.
      - ``overflow`` run (``test=overflow,then=slot_reuse``): ``SEED_DROPS``
        2, the kept seed's record and ``STALLS`` above 0. Without marker 6
        the model expects five records and the run fails at the second
+   * - C-10
+     - The seed list is written two seeds to a word. Read from
+       ``frontier_queue.sv``, with 511 entries in the list, an odd head and
+       an even tail, a two-seed write does not fit, so the list can stay at
+       511 until its next read, and a seed that arrives meanwhile is dropped
+       with one entry free (523 seeds kept, not 524).
+     - Low
+     - None. The specification gives 524. A case would need a head left
+       odd before a burst that fills the list.
+     - No case (open)
    * - N-1
      - A trunk built to 0.22 ns of slew misses 3.5 ns of insertion: a
        ``clkbuf_16`` then drives 490 to 640 um, and the 3.0 to 3.1 mm to

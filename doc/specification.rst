@@ -1056,6 +1056,9 @@ comment line that says so:
      - The next region that the model grows holds the ingest at its hold tick,
        so the seeds of its tick and the next one that wait behind it are
        dropped (see "Ingest and window stall")
+   * - 7
+     - The bench delays what follows by a swept number of cycles
+       (``ahead_raise``)
 
 ``tick_cycles`` is the number of ``clk`` cycles from marker 2 to marker 3
 divided by the number of transfers with ``hit_last`` sent between them. No
@@ -1170,10 +1173,62 @@ ageing, except where the table below says otherwise.
        of traffic
    * - ``resets``
      - 60 ticks of plain traffic
+   * - ``ahead_raise``
+     - With ``SEED_THR`` 150, ``GROW_THR`` 40, ``BACK`` 0 and ``AHEAD`` 0,
+       one tick holds charge 200 on every third channel from 0 to 27 and
+       charge 220 on channel 100, so that the seeds behind the first wait for
+       the classifier. Marker 7 is followed by a ``WINDOW`` write of
+       ``AHEAD`` 30 and 32 empty ticks. Every region is one cell under either
+       ``AHEAD``
 
 The self-checking testbench offers each transfer as soon as the last one is
 taken, unless the case says otherwise, and compares every record with the
 expected one.
+
+The ``errors`` run plays ``ahead_raise`` after its own case. The bench
+delays the write after marker 7 by 0 to 400 cycles in steps of 4, each point
+after ``rst_n`` alone, and compares the records of every point with the case.
+Before each point it writes charge 100 into the four ticks after the seeds'
+tick, so that a region that grows into them before they are written again
+gives a record that the case does not expect. The ``reset_alone`` run plays
+``handshake_resets`` after its own case: 48 pulses of ``rst_n`` alone for 4
+``clk`` cycles, 1 to 48 cycles after a record, while ``STATUS``, ``DROPS``
+and ``RECORDS`` are read without pause, then the ``resets`` case in full with
+``presetn`` alone swept over the configuration handshake.
+
+.. list-table:: Readiness and handshake checks, outside CI
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Method
+     - Result
+   * - ``make test-ahead-raise``
+     - The ``ahead_raise`` run on the RTL, then on a copy with
+       tests/cases/ahead_raise_unready_start.patch, in which a held seed
+       starts without its readiness term
+     - BENCH PASS on the RTL, 101 of 101 points. The patched copy fails 72
+       of 101 points, every write from 32 to 316 cycles after the seeds'
+       tick, each with one region that grew into the filled ticks (seed
+       channel 9: 5 cells and charge 600 for 1 cell and 200). About 5
+       minutes with 3 threads
+   * - ``make sim-handshake``
+     - tb/handshake_monitor.sv, bound into the core, asserts that neither
+       held copy changes while the far side holds an unacknowledged
+       synchronized request, in every bench run and in ``handshake_resets``
+       with ``pclk`` at 15 ns. Then ``handshake_resets`` at both periods on a
+       copy with tests/cases/handshake_no_holdoff.patch, in which each copy
+       also loads during its own side's reset and hold-off
+     - No violation on the RTL. 37 of the 118 pulses of ``rst_n`` in the
+       ``reset_alone`` run met a request that the ``pclk`` side had not yet
+       acknowledged. The patched copy changed the status copy 323 times
+       under such a request, after 13 of 48 pulses. At the 40 ns of ``pclk``
+       no ``presetn`` meets a request that the core has not acknowledged,
+       since the first load after it comes one ``pclk`` period after the
+       request falls and the core takes the copy within three ``clk``
+       edges. At 15 ns the patched copy also changed the configuration copy
+       twice, after 2 of 22 pulses of ``presetn``. About 5 minutes with 3
+       threads
 
 The ``track`` run holds the loop figures of "Growth pipeline" exactly. The
 latency of a region is counted from the ``hit_last`` transfer that closes tick

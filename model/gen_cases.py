@@ -1019,6 +1019,33 @@ def case_resets():
     return case
 
 
+def case_ahead_raise():
+    """Seeds of one tick held behind the classifier while a WINDOW write raises AHEAD.
+
+    The bench delays the write by a swept number of cycles at the sweep marker. Every region is one
+    cell under AHEAD 0 and under AHEAD 30 alike, because the ticks after the seeds' tick are empty.
+    """
+    case = Case('ahead_raise', 113)
+    case.begin([(rm.ADDR_CTRL, 0), (rm.ADDR_THRESH, rm.thresh_word(150, 40)),
+                (rm.ADDR_WINDOW, rm.window_word(0, 0, 255))])
+
+    # eleven seeds of one tick, closed by a transfer without charge
+    slot = case.slot
+    for channel in range(0, 30, 3):
+        case.add(rm.hit(channel, slot, 200))
+    case.add(rm.hit(100, slot, 220))
+    case.add(rm.hit(127, slot, 0, True))
+    if case.model.pending_seeds or len(case.model.records) != 11:
+        raise SystemExit('ahead_raise: the seeds are not all grown under AHEAD 0')
+
+    # raise AHEAD, then close the ticks of the new window and two more
+    case.marker(rm.MARKER_SWEEP)
+    case.add(rm.apb_write(rm.ADDR_WINDOW, rm.window_word(0, 30, 255)))
+    case.emit_empty(32)
+    case.finish()
+    return case
+
+
 def lane_events(regions):
     """Count the situations that the lanes case is meant to hold.
 
@@ -1062,6 +1089,7 @@ CASES = {
     'resets': case_resets,
     'slot_reuse': case_slot_reuse,
     'track25': case_track25,
+    'ahead_raise': case_ahead_raise,
 }
 
 

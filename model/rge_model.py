@@ -29,6 +29,7 @@ MARKER_COMPARE = 1
 MARKER_LIVE_BEGIN = 4
 MARKER_LIVE_END = 5
 MARKER_HOLD = 6
+MARKER_SWEEP = 7
 
 # Ring of eight, in the order of the branch test
 RING_OFFSETS = [(1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1)]

@@ -1674,11 +1674,214 @@ module ondioline_rge_tb;
     $display("[tb] reset: test mode left, STATUS read 0 after each reset");
   endtask
 
+  // rst_n alone at its minimum length, with no transfer on offer
+  task automatic pulse_rst_alone();
+    hit_idle_values();
+    rst_n = 1'b0;
+    ingest_state = INGEST_RESET;
+    compare_enabled = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    restart_core_mirror();
+  endtask
+
+  function automatic logic [63:0] hit_item(logic [6:0] channel, logic [6:0] tick, logic [7:0] charge, logic last);
+    return {KIND_HIT, 31'd0, last, charge, 1'b0, tick, 1'b0, channel};
+  endfunction
+
+  // A WINDOW write that raises AHEAD is swept over the cycles in which the seeds of one tick wait
+  // behind the classifier, from the close of that tick on. Each point is a pass of its own after
+  // rst_n, and its records are compared with the case once they have all come. A pass before it
+  // fills the slots after the seeds' tick, so a region that grows into them before they are
+  // written again gives a record that the model does not.
+  localparam int RAISE_SPAN = 400;
+  localparam int RAISE_STEP = 4;
+  localparam int RAISE_SHOWN = 4;
+  localparam int FILL_TICKS = 4;
+  localparam logic [7:0] FILL_CHARGE = 8'd100;
+  localparam int FILL_WAIT = 64;
+  localparam logic [31:0] MARKER_SWEEP = 32'd7;
+  localparam int RECORD_QUIET = 2000;
+
+  task automatic run_ahead_raise();
+    int sweep_item;
+    int wait_item;
+    int seed_item;
+    int stopped;
+    int points;
+    int failed_points;
+    int first_failed;
+    int last_failed;
+    logic [6:0] seed_slot;
+    logic [6:0] seed_channels [$];
+
+    // Find the seeds' tick and the place of the swept delay
+    sweep_item = -1;
+    wait_item = -1;
+    seed_item = -1;
+    for (int index = 0; index < stim_count; index++) begin
+      if (seed_item < 0 && index > 0 && stim[index][63:56] == KIND_HIT && stim[index - 1][63:56] == KIND_HIT)
+        seed_item = index;
+      if (stim[index][63:56] == KIND_MARKER && stim[index][31:0] == MARKER_SWEEP)
+        sweep_item = index;
+      if (sweep_item >= 0 && wait_item < 0 && stim[index][63:56] == KIND_WAIT)
+        wait_item = index;
+    end
+    if (seed_item < 0 || sweep_item < seed_item || wait_item < 0)
+      fail("the case needs a tick after the discarded transfer, then marker 7 and a wait for records");
+    seed_slot = stim[seed_item][14:8];
+    for (int index = seed_item; index < sweep_item; index++)
+      if (stim[index][63:56] == KIND_HIT && stim[index][23:16] != 0)
+        seed_channels.push_back(stim[index][6:0]);
+
+    power_up_reset();
+    $display("[tb] phase: configuration of the case");
+    play_case(0, seed_item - 1, 0, 1'b0, stopped);
+
+    points = 0;
+    failed_points = 0;
+    first_failed = -1;
+    $display("[tb] phase: WINDOW write swept over %0d cycles after the seeds' tick in steps of %0d", RAISE_SPAN, RAISE_STEP);
+    for (int offset = 0; offset <= RAISE_SPAN; offset += RAISE_STEP) begin
+      int mismatches;
+      int quiet;
+
+      // Fill the slots of tick numbers 1 and on in a pass of their own. The first transfer
+      // is discarded, and the second closes tick number 0, whose slot the seeds' tick takes.
+      pulse_rst_alone();
+      hit_send(hit_item(7'd0, seed_slot, 8'd0, 1'b1));
+      hit_send(hit_item(7'd0, seed_slot, 8'd0, 1'b1));
+      for (int tick = 1; tick <= FILL_TICKS; tick++)
+        foreach (seed_channels[index])
+          hit_send(hit_item(seed_channels[index], seed_slot + 7'(tick), FILL_CHARGE, index == seed_channels.size() - 1));
+      repeat (FILL_WAIT) @(negedge clk);
+
+      // Play the case with the write delayed by the offset
+      pulse_rst_alone();
+      compare_enabled = 1'b0;
+      play_case(0, sweep_item, 0, 1'b1, stopped);
+      repeat (offset) @(negedge clk);
+      play_case(sweep_item, wait_item, 0, 1'b1, stopped);
+      hit_idle_values();
+      quiet = 0;
+      while (pass_records < expect_count && quiet < RECORD_QUIET) begin
+        @(negedge clk);
+        quiet = (rec_valid === 1'b1) ? 0 : quiet + 1;
+      end
+      repeat (64) @(negedge clk);
+      progress_cycle = cycle;
+
+      // Compare the point's records with the case
+      mismatches = 0;
+      for (int index = 0; index < pass_records || index < expect_count; index++) begin
+        if (index < pass_records && index < expect_count && record_value[index] === expected[index])
+          continue;
+        if (mismatches == 0) begin
+          $display("[tb] ahead_raise: write %0d cycles after the seeds' tick, record %0d differs", offset, index);
+          if (failed_points < RAISE_SHOWN && index < expect_count)
+            $display("[tb]   expected %s", decode(expected[index]));
+          if (failed_points < RAISE_SHOWN && index < pass_records)
+            $display("[tb]   got      %s", decode(record_value[index]));
+          else if (failed_points < RAISE_SHOWN)
+            $display("[tb]   got      no record");
+        end
+        mismatches++;
+      end
+      if (mismatches != 0) begin
+        if (first_failed < 0)
+          first_failed = offset;
+        last_failed = offset;
+        failed_points++;
+      end
+      points++;
+      if (points % 20 == 0)
+        $display("[tb] ahead_raise: %0d points played, %0d failed", points, failed_points);
+    end
+
+    $display("[tb] ahead_raise: %0d of %0d points gave records unlike the case", failed_points, points);
+    if (failed_points != 0)
+      fail($sformatf("%0d of %0d points of the WINDOW write gave records unlike the case, from %0d to %0d cycles after the seeds' tick",
+                     failed_points, points, first_failed, last_failed));
+  endtask
+
+  // rst_n alone at its minimum length, swept over the status handshake while APB reads of the
+  // status registers go on, then presetn alone at its minimum length swept over the
+  // configuration handshake while the case is replayed. The copies that cross are checked by
+  // tb/handshake_monitor.sv where it is bound. The replay after each reset is compared with
+  // the case up to its first records, and the last one in full.
+  localparam int STATUS_STEPS = 48;
+  localparam int STATUS_RECORDS = 2;
+
+  bit status_reads_stop = 1'b0;
+  bit status_reads_done = 1'b0;
+  int status_reads = 0;
+
+  task automatic read_status_loop();
+    logic [11:0] addresses [0:2];
+    logic [11:0] address;
+    logic [31:0] value;
+
+    addresses = '{ADDR_STATUS, ADDR_DROPS, ADDR_RECORDS};
+    while (!status_reads_stop) begin
+      address = addresses[status_reads % 3];
+      register_read(address, value);
+      if (address == ADDR_STATUS && value[31:2] != 0)
+        fail($sformatf("STATUS reads 0x%08h, with reserved bits set", value));
+      status_reads++;
+
+      // Leave the bus free between reads, so that other transfers get their turn
+      repeat (2) @(negedge pclk);
+    end
+    status_reads_done = 1'b1;
+  endtask
+
+  task automatic run_handshake_resets();
+    int stopped;
+    logic [31:0] drops;
+    logic [31:0] records;
+    logic [31:0] stalls;
+
+    if (stim[0][63:56] != KIND_HIT || !stim[0][24])
+      fail("the case must begin with a transfer that carries hit_last");
+    power_up_reset();
+    register_write(ADDR_CTRL, 32'h1);
+    settle_configuration();
+    fork
+      read_status_loop();
+    join_none
+
+    $display("[tb] phase: %0d resets of rst_n alone for 4 clk cycles, each after %0d records", STATUS_STEPS, STATUS_RECORDS);
+    for (int step = 0; step < STATUS_STEPS; step++) begin
+      play_case(0, -1, STATUS_RECORDS, 1'b1, stopped);
+      if (stopped < 0)
+        fail("the case ended before the rst_n sweep had its records");
+      hit_idle_values();
+      repeat (step + 1) @(negedge clk);
+      pulse_rst_alone();
+      if (step % 8 == 0)
+        $display("[tb] reset: rst_n alone %0d cycles after the last transfer, %0d status reads so far", step + 1, status_reads);
+    end
+
+    $display("[tb] phase: case replayed in full with presetn alone swept over the configuration handshake");
+    presetn_sweep_done = 1'b0;
+    fork
+      sweep_presetn_alone();
+    join_none
+    play_case(0, -1, 0, 1'b1, stopped);
+    drain_records();
+    wait (presetn_sweep_done);
+    status_reads_stop = 1'b1;
+    wait (status_reads_done);
+    $display("[tb] %0d status reads during the sweeps", status_reads);
+    check_counters(drops, records, stalls);
+  endtask
+
   function automatic bit known_test(string name);
-    string names [0:13];
+    string names [0:15];
 
     names = '{"workload", "stress", "track", "thresholds", "edges", "lanes", "overflow", "errors",
-              "config", "backpressure", "reset_alone", "reset_both", "slot_reuse", "track25"};
+              "config", "backpressure", "reset_alone", "reset_both", "slot_reuse", "track25",
+              "ahead_raise", "handshake_resets"};
     foreach (names[index])
       if (names[index] == name)
         return 1'b1;
@@ -1689,7 +1892,7 @@ module ondioline_rge_tb;
   task automatic run_test(input string name);
     test_name = name;
     case_name = name;
-    if (name == "reset_alone" || name == "reset_both")
+    if (name == "reset_alone" || name == "reset_both" || name == "handshake_resets")
       case_name = "resets";
     random_ready = (name == "thresholds" || name == "errors" || name == "config");
     load_case();
@@ -1699,6 +1902,10 @@ module ondioline_rge_tb;
       run_reset_alone();
     else if (name == "reset_both")
       run_reset_both();
+    else if (name == "ahead_raise")
+      run_ahead_raise();
+    else if (name == "handshake_resets")
+      run_handshake_resets();
     else
       run_case_plain();
     if (!failed)

@@ -135,6 +135,8 @@ b80c3ef with 8 threads it took 16 minutes.
 | `make prove-r23` | k-induction of the window hold; fails while the induction is undecided (outside CI, about a minute) |
 | `make prove-r23-invariants`, `make test-prove-r23-invariants` | PDR proof of the window hold's auxiliary invariants (about 9 minutes), and the same proof on a copy of the RTL with tests/cases/r23_close_early.patch, which must fail (about 8 minutes); outside CI |
 | `make sim-r23` | The bench runs with the window hold asserted by tb/hold_monitor.sv, on the RTL and then on a copy with tests/cases/r23_ingest_first.patch, which must violate it (outside CI, about 3 minutes with 2 threads) |
+| `make test-ahead-raise` | The `ahead_raise` run, a `WINDOW` write that raises `AHEAD` swept over the cycles in which a checked seed is held, on the RTL, where it must pass, and on a copy with tests/cases/ahead_raise_unready_start.patch, where it must fail (outside CI, about 4 minutes with 4 threads) |
+| `make sim-handshake` | The bench runs with the held status and configuration copies asserted by tb/handshake_monitor.sv, then the `handshake_resets` run on a copy with tests/cases/handshake_no_holdoff.patch, which must violate both (outside CI, about 4 minutes with 4 threads) |
 | `make model` | The two Murphi models of the marking protocol (outside CI, a few minutes) |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `placed`, `cts`, `groute`, `route`, `eco`, `final` | Flow stages, each rebuilt when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and reroutes the nets it changed |
 | `make gds`, `make views`, `make handoff` | GDS and the hand-off views (netlists, LEF, Liberty and SPEF for each corner, SDC of both modes, grade scripts, clock-trunk report, port timing) from the final database; `make handoff` fails on a missing or empty view |
