@@ -851,29 +851,32 @@ r50, with parasitics estimated from placement (scripts/clock_report.tcl):
 
 The same stage with the previous clock script gave 4.181 ns, 0.293 ns and
 0.396 ns at ss (run r50). Routed and extracted, the new tree gave the
-following in run r53, and 3.206, 0.378 and 0.346 ns at ss in run r52. In
-r53 two hub inputs, driven by their hub drivers, reach 0.356 and 0.352 ns at
-ss, so the slew limit is missed there by 6 ps.
+following in run r56, on the placement of the RTL of b2afdcd. At ss it
+misses the insertion limit by 24 ps, at bank 4's table registers, and the
+slew limit at two core taps and four core drivers (0.41 to 0.458 ns). On
+their own placements the same script gave 3.234, 0.381 and 0.356 ns at ss in
+run r53, 6 ps of slew over at two hub inputs, and 3.206, 0.378 and 0.346 ns
+in run r52.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, extracted (run r53)
+   * - Corner, extracted (run r56)
      - Insertion (ns)
      - Skew (ns)
      - Slew (ns)
    * - ss, func and shift
-     - 3.234
-     - 0.381
-     - 0.356
+     - 3.524
+     - 0.542
+     - 0.458
    * - tt, func and shift
-     - 1.828
-     - 0.237
-     - 0.228
+     - 1.971
+     - 0.310
+     - 0.291
    * - ff, func and shift
-     - 1.236
-     - 0.166
-     - 0.163
+     - 1.326
+     - 0.208
+     - 0.210
 
 Scan
 ~~~~
@@ -1318,7 +1321,8 @@ not assert the second group.
    * - ``make prove-r23-invariants``
      - PDR (``abc pdr``) on the other assertions (152 in the AIGER model),
        without the window hold
-     - Proven, in 519 s alone and in 700 s beside another proof
+     - Proven, in 519 s alone and in 700 s beside another proof, and on
+       the RTL of b2afdcd in 682 s beside a sign-off run
    * - ``make test-prove-r23-invariants``
      - The same proof on a copy of the RTL with
        tests/cases/r23_close_early.patch, in which a region closes while
@@ -1329,9 +1333,11 @@ not assert the second group.
        (tb/hold_monitor.sv bound into the core) in every bench run, then in
        the same runs on a copy of the RTL with
        tests/cases/r23_ingest_first.patch
-     - No violation in the 12 runs of the design. At every close the tables
-       had been empty for at least 3 cycles. The patched copy violates the
-       hold in 11 of the 12 runs, as it must. About 3 minutes with 2 threads
+     - No violation in the 12 runs of the design (again on the RTL of
+       b2afdcd with the runs that follow ``errors`` and ``reset_alone``).
+       At every close the tables had been empty for at least 3 cycles. The
+       patched copy violates the hold in 11 of the 12 runs, as it must.
+       About 5 minutes with 2 threads
 
 The window hold itself is not proven, and the mutant is neither killed nor
 proven equivalent. Three longer runs were made outside the targets, and none

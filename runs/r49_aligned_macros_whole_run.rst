@@ -110,6 +110,10 @@ r47 are gone, and the strip across the band lies over queue 0's column):
 
 .. image:: ../doc/images/congestion_r49.png
 
+The routed block of r49, with its cells colored by unit:
+
+.. image:: ../doc/images/units_r49_routed.png
+
 Sign-off
 --------
 

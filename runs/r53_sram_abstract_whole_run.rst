@@ -49,6 +49,13 @@ The one marker left is a met3 spacing of one net (``net33920``) at
 side. The 265 met4 spacings and 4 met4 shorts at the macros' long sides of
 r52 are gone.
 
+Global routing of r53, overflow by gcell (the strip across the band over
+queue 0's column), and the routed block with its cells colored by unit:
+
+.. image:: ../doc/images/congestion_r53.png
+
+.. image:: ../doc/images/units_r53_routed.png
+
 ECO stage
 ---------
 

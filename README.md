@@ -9,9 +9,9 @@ block, `ondioline_rge`, in sky130 with the high-density cells and ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, to be closed at 80 MHz at the
 long-life grade.
 
-![Routed block of run r53, cells colored by unit](doc/images/units_r53_routed.png)
+![Routed block of run r56, cells colored by unit](doc/images/units_r56_routed.png)
 
-The picture is the routed block of run r53, written by flow/lib/unit_map.tcl
+The picture is the routed block of run r56, written by flow/lib/unit_map.tcl
 and flow/lib/unit_picture.py (the recipe of `make unit-pictures`) from its
 final database: the ten macros in grey in two rows, the band between them,
 the four channels and the row ends. Each unit has its color: the lanes red,
@@ -28,78 +28,83 @@ Channels 2 and 3 are blocked to the placer, and the clock taps hang on hubs in
 the band (runs/r42_blocked_channels_and_hubs.rst). The clock tree was rebuilt
 with hubs on the way to their taps (run r50), and the flow's copy of the SRAM
 abstract now extends each side pin's port along its own metal and drops the
-obstructions that cover no metal in the macro's GDS (run r55). Run r53 took a
-clean clone of f6cb63e through `make signoff`
-(runs/r53_sram_abstract_whole_run.rst). Detailed routing ended with 1
-violation (r49: 267), and DRC outside the SRAMs with 1 marker. The ECO stage
-now reroutes without DRT-1010 (run r54), but its database opened 238 clock
-trunk nets, so the sign-off ran on the routed database with `ECO=0` and gives
-SIGNOFF OPEN: LVS, equivalence, the macros, the clock checks, IR drop (0.34%)
-and hold at every corner pass, and open are routing and DRC (one marker
-each), antennas (273 nets), setup at ss (-1.78 ns on 534 endpoints) and slew
-(1,786 pins at ss). Among the own checks, the clock report fails by 6 ps of
-slew at ss (0.356 ns) with 3.23 ns of insertion, and the clock trunk reads
-90.7%. Release 1.1 is not declared.
+obstructions that cover no metal in the macro's GDS (run r55). A seed that
+was checked and held starts its region only while it is ready under the
+`AHEAD` of its start, and each held handshake copy keeps its value through
+its own side's reset and a hold-off after it (b2afdcd). Run r56 took a clean
+clone of b2afdcd through `make signoff ECO=0`
+(runs/r56_held_seed_and_handshake_whole_run.rst). Detailed routing ended
+with no violation, and DRC with no marker. The ECO stage is left out, since
+its database in run r53 opened 238 clock trunk nets, which was not traced.
+The sign-off gives SIGNOFF OPEN: LVS, equivalence, routing, DRC, the
+macros, the clock checks, IR drop (0.34%) and hold at every corner pass, and
+open are antennas (274 nets), setup at ss (-2.25 ns on 1,368 endpoints) and
+slew (1,706 pins at ss). Among the own checks, the clock report fails at ss
+with 3.524 ns of insertion and 0.458 ns of slew at two core taps, and the
+clock trunk reads 87.9%. Release 1.1 is not declared.
 
 **RTL freeze** was declared at 5cf8af8. Every RTL change since gives its
 reason from a report, a review finding or a failing test in its commit
 message: the shared moment accumulator (e5dfa83, with its review in
 doc/design_review.rst, rows A-2 to A-7), the registered record output and
 request path (32811bb), the accumulator's chosen-record register (82066c3),
-the ingest's hold decode (f4c5e87) and the FIFO depth (1fe65c3). Main has
+the ingest's hold decode (f4c5e87), the FIFO depth (1fe65c3), and the held
+seed's readiness at its start and the handshake hold-offs (b2afdcd). Main has
 since moved past the release with the frontier's registered queue limit
 (b836408, held back for the release and brought back in 9b0c3e6, first
 routed in run r27, not in release 1.0).
 
 ## Targets and results
 
-The last column names the run of each figure. Run r53 is the new outline's
-last whole sign-off, built without the ECO stage, and r29 the function run of the
-current bench. Timing is at the long-life grade: 5% OCV and 7%
+The last column names the run of each figure. Run r56 is the last whole
+sign-off, built without the ECO stage, r57 the function run of the current
+bench (`make function` on the tree of 2fbf9db, 4 threads), and r29 that of the throughput
+figures, which r56's bench gave again. Timing is at the long-life grade: 5% OCV and 7%
 ageing on every cell, 0.375 ns setup uncertainty. Paths through the SRAMs rest
 on their typical-only view scaled by the grade's derate, so those figures and
 the power and IR drop are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: open routing, antenna, drc, slack, electrical, each under its pending row | r53 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: open antenna, slack, electrical, each under its pending row | r56 |
 | Workload cycles a tick (`tick_cycles`) | at most 40 | 39.15 | r29 (bench) |
 | Growth loop without conflicts (`loop_cycles`) | at most 7 | 7 on `track`; longer behind a stall (design review, row A-5) | r29 (bench) |
 | 25 tracks five channels apart (`track25_cycles`) | recorded, a known limit | 71.88 cycles a tick | r29 (bench) |
 | Stress map, every hit seed-level | recorded | 202.24 cycles a tick | r29 (bench) |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r29 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset (30 in a run stopped after 40 minutes), PDR proves the auxiliary invariants, the window hold stays undecided under k-induction and PDR, the two-mark lemma that would decide it is neither proven nor refuted (PDR undecided after 60 minutes, k-induction of depth 8 with proven invariants on the tables, the request buffer and the seed checks undecided after 1098 s, no close after a grant that left two marks in a table within 29 cycles), and it holds in simulation of the twelve runs (`make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, design review row C-7) | r29; `make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, the `two_marks`, `drained` and `drained_induction` tasks of formal/r23/r23.sby |
-| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2238.56 um, 1.496:1, 7,496,490 um2 (core 3289.0 x 2195.4 um) | r53 (floorplan) |
-| Utilization at the floorplan, cells and macros over the core | 46% | 45.9% | r53 (floorplan check) |
-| Band density | at most 65% | 28.1% placed | r53 (floorplan check) |
-| Nets across each line at global placement | below about 70% of the derated tracks | worst 78% (the middle column, with the supply's tracks left out) | r53 |
-| Global route overflow | 0 | 177 gcells in the region count, 140 of them in the band over queue 0's column, 16 over the north row and 21 over the south row | r53 |
-| Nets across each line at global routing | below the derated tracks | worst 79% (the middle column); channel mouths at most 67% | r53 |
-| Detailed routing | no violation | 1 after 17 passes, a met3 spacing where a wire reaches an SRAM pin on the south row's margin side; the sign-off's checker counts 1 | r53 |
-| Setup, func (WNS / TNS) | 0 | ss -1.78 / -294 ns on 534 endpoints; tt (+2.52 ns), ff (+3.09 ns) and shift mode pass | r53 (slack) |
-| Hold, func and shift | 0 | ss +0.375, tt +0.123, ff +0.043 ns, in both modes | r53 (slack) |
-| Clock insertion delay | at most 3.5 ns | 3.23 (ss), 1.83 (tt), 1.24 (ff) ns, extracted | r53 (clock_report) |
-| Clock skew | at most 0.6 ns | 0.38 (ss), 0.24 (tt), 0.17 (ff) ns, extracted | r53 (clock_report) |
-| Clock slew, every tree pin | at most 0.35 ns | 0.356 (ss, two hub inputs over), 0.23 (tt), 0.16 (ff) ns, extracted; 0.346 ns at ss in r52 | r53 (clock_report); r52 |
-| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | both pass | r53 (clocks) |
-| Clock trunk on met3/met4 at double width | 100% | 90.7% of 156,139 um on 723 nets | r53 (clock_trunk) |
-| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | 1,786 pins over 0.75 ns at ss (worst 2.47 ns), 3 capacitance misses at ss; fanout passes | r53 (electrical) |
-| Static IR drop | 3% per rail | VPWR 0.34%, VGND 0.32% | r53 (ir) |
-| DRC, LVS, antennas | clean | 1 DRC marker outside the SRAMs (m3.2); LVS clean; 273 nets over an antenna ratio | r53 |
-| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r53 (floorplan check) |
-| Standard cells | recorded | 56,925 synthesized (0.47 mm2), 80,040 placed (0.77 mm2) with the tree, repair and diodes | r53 (sign-off figures) |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | r57 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, no survivor; the project's R2-3 mutant is neither killed (`make mutant-r23`) nor proven equivalent: the bounded check passes 27 cycles from reset (30 in a run stopped after 40 minutes), PDR proves the auxiliary invariants, the window hold stays undecided under k-induction and PDR, the two-mark lemma that would decide it is neither proven nor refuted (PDR undecided after 60 minutes, k-induction of depth 8 with proven invariants on the tables, the request buffer and the seed checks undecided after 1098 s, no close after a grant that left two marks in a table within 29 cycles), and it holds in simulation of the twelve runs (`make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, design review row C-7) | r57; `make bmc-r23`, `make prove-r23`, `make prove-r23-invariants`, `make sim-r23`, the `two_marks`, `drained` and `drained_induction` tasks of formal/r23/r23.sby |
+| Outline | 1.5:1, at most 7,700,000 um2 | 3348.80 x 2238.56 um, 1.496:1, 7,496,490 um2 (core 3289.0 x 2195.4 um) | r56 (floorplan) |
+| Utilization at the floorplan, cells and macros over the core | 46% | 45.9% | r56 (floorplan check) |
+| Band density | at most 65% | 28.3% placed | r56 (floorplan check) |
+| Nets across each line at global placement | below about 70% of the derated tracks | worst 74% (the middle column, with the supply's tracks left out) | r56 |
+| Global route overflow | 0 | 31 gcells in the region count, 10 of them in the band and 21 at the macros' edges | r56 |
+| Nets across each line at global routing | below the derated tracks | worst 75% (the middle column); channel mouths at most 75% (channel 4's south mouth) | r56 |
+| Detailed routing | no violation | none after 13 passes; the sign-off's checker counts none | r56 |
+| Setup, func (WNS / TNS) | 0 | ss -2.25 / -688 ns on 1,368 endpoints; tt (+2.39 ns), ff (+3.14 ns) and shift mode pass | r56 (slack) |
+| Hold, func and shift | 0 | ss +0.326, tt +0.103, ff +0.020 ns, in both modes | r56 (slack) |
+| Clock insertion delay | at most 3.5 ns | 3.524 (ss, over), 1.97 (tt), 1.33 (ff) ns, extracted | r56 (clock_report) |
+| Clock skew | at most 0.6 ns | 0.54 (ss), 0.31 (tt), 0.21 (ff) ns, extracted | r56 (clock_report) |
+| Clock slew, every tree pin | at most 0.35 ns | 0.458 (ss, 9 pins over at core taps and drivers), 0.29 (tt), 0.21 (ff) ns, extracted | r56 (clock_report) |
+| Clock-pin slew at tt, port register skew | 150 ps, 0.5 ns | both pass | r56 (clocks) |
+| Clock trunk on met3/met4 at double width | 100% | 87.9% of 155,074 um on 763 nets | r56 (clock_trunk) |
+| Data transition, capacitance and fanout | 0.75 ns, Liberty, 16 | 1,706 pins over 0.75 ns at ss (worst 2.10 ns), 3 capacitance misses at ss; fanout passes | r56 (electrical) |
+| Static IR drop | 3% per rail | VPWR 0.34%, VGND 0.32% | r56 (ir) |
+| DRC, LVS, antennas | clean | DRC clean; LVS clean; 274 nets over an antenna ratio | r56 |
+| Scan chains | 8, balanced | 8 chains of 1,003 and 1,004 flops, stitched by placement | r56 (floorplan check) |
+| Standard cells | recorded | 56,779 synthesized (0.47 mm2), 80,388 placed (0.77 mm2) with the tree, repair and diodes | r56 (sign-off figures) |
 
 The new outline removed the cause of r27's misses, the crossings that no
 placement of the old band could route, the clock hubs removed most of the
 overflow that was left, and the corrected SRAM abstract took the violations at
-the SRAMs' side pins (runs/r53_sram_abstract_whole_run.rst). What is open now
-has four causes. The setup misses are deep paths of the RTL, the push FIFO's
-totals into the request stage and the banks' chain, at ss only. The slew and
-antenna misses are what the ECO stage is to mend, and its database opened 238
-clock trunk nets, which was not traced. The band still overflows over queue
-0's column at global routing, and one wire at an SRAM pin on the south row's
-margin side breaks the met3 spacing. The clock tree misses its slew at two hub
-inputs by 6 ps, and the router leaves short met1 and met2 pieces on the trunk.
+the SRAMs' side pins (runs/r53_sram_abstract_whole_run.rst). Run r56 routed
+clean with the same flow. What is open now has three causes. The setup misses
+are deep paths of the RTL, the push FIFO's totals into the request stage and
+the banks' chain, at ss only, and r56's placement missed by 0.47 ns more than
+r53's. The slew and antenna misses are what the ECO stage is to mend, and its
+database opened 238 clock trunk nets in r53, which was not traced. The clock
+tree misses its insertion by 24 ps and its slew at two core taps in r56
+(r53 missed by 6 ps of slew at two hubs), and the router leaves short met1
+and met2 pieces on the trunk.
 
 ## Using the repository
 
@@ -134,9 +139,9 @@ b80c3ef with 8 threads it took 16 minutes.
 | `make bmc-r23`, `make test-bmc-r23` | Bounded formal check of the window hold for 27 cycles from reset (formal/r23), and the same check on a copy of the RTL with tests/cases/r23_ingest_first.patch, which must fail |
 | `make prove-r23` | k-induction of the window hold; fails while the induction is undecided (outside CI, about a minute) |
 | `make prove-r23-invariants`, `make test-prove-r23-invariants` | PDR proof of the window hold's auxiliary invariants (about 9 minutes), and the same proof on a copy of the RTL with tests/cases/r23_close_early.patch, which must fail (about 8 minutes); outside CI |
-| `make sim-r23` | The bench runs with the window hold asserted by tb/hold_monitor.sv, on the RTL and then on a copy with tests/cases/r23_ingest_first.patch, which must violate it (outside CI, about 3 minutes with 2 threads) |
-| `make test-ahead-raise` | The `ahead_raise` run, a `WINDOW` write that raises `AHEAD` swept over the cycles in which a checked seed is held, on the RTL, where it must pass, and on a copy with tests/cases/ahead_raise_unready_start.patch, where it must fail (outside CI, about 4 minutes with 4 threads) |
-| `make sim-handshake` | The bench runs with the held status and configuration copies asserted by tb/handshake_monitor.sv, then the `handshake_resets` run on a copy with tests/cases/handshake_no_holdoff.patch, which must violate both (outside CI, about 4 minutes with 4 threads) |
+| `make sim-r23` | The bench runs with the window hold asserted by tb/hold_monitor.sv, on the RTL and then on a copy with tests/cases/r23_ingest_first.patch, which must violate it (outside CI, about 5 minutes with 2 threads) |
+| `make test-ahead-raise` | The `ahead_raise` run, a `WINDOW` write that raises `AHEAD` swept over the cycles in which a checked seed is held, on the RTL, where it must pass, and on a copy with tests/cases/ahead_raise_unready_start.patch, where it must fail (outside CI, about 5 minutes with 3 threads) |
+| `make sim-handshake` | The bench runs with the held status and configuration copies asserted by tb/handshake_monitor.sv, then the `handshake_resets` run on a copy with tests/cases/handshake_no_holdoff.patch, which must violate both (outside CI, about 5 minutes with 3 threads) |
 | `make model` | The two Murphi models of the marking protocol (outside CI, a few minutes) |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `placed`, `cts`, `groute`, `route`, `eco`, `final` | Flow stages, each rebuilt when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and reroutes the nets it changed |
 | `make gds`, `make views`, `make handoff` | GDS and the hand-off views (netlists, LEF, Liberty and SPEF for each corner, SDC of both modes, grade scripts, clock-trunk report, port timing) from the final database; `make handoff` fails on a missing or empty view |
