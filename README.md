@@ -128,7 +128,8 @@ holds the placed design to the floorplan and scan targets. It also runs the
 bounded formal check of the window hold and the same check on a bad input,
 which must fail (about two minutes together), and the SRAM pin metal probe on
 its bad inputs. On a clean clone of
-b80c3ef with 8 threads it took 16 minutes.
+6fa7bce with 8 threads on an otherwise idle machine it took 29 minutes, over
+the 20 minutes that CI aims at (16 minutes at b80c3ef).
 
 | Command | What it does |
 |---|---|
